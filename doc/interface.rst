@@ -129,9 +129,8 @@ the 512th are dropped until ``pix_lval`` falls. A line that ends after fewer
 than 512 pairs is a short line. Its pairs are processed as usual, and the
 columns that it did not reach are left as they were: their history and
 column sums are not updated by that line, and they have no windows in it.
-The next line then starts at pair 0. Line blanking may have any length,
-zero included: a line may start on the edge after the previous line's last
-pair.
+The next line then starts at pair 0. A line ends where ``pix_lval`` falls, so
+line blanking is at least one idle word, and it may be no longer than that.
 
 Lines are numbered from 0, counting every line (full or short) that the core
 receives after it leaves reset. The line number wraps at 65,536.
@@ -176,7 +175,7 @@ Header: ``[23:20]`` operation, the other bits as below.
 
 The address of a write packet increments after each complete entry and wraps
 (511 to 0, 255 to 0, 63 to 0). An entry cut short by the end of its packet is
-discarded. Payload bits that the tables below do not name are ignored.
+discarded. Header and payload bits that the tables do not name are ignored.
 
 Calibration entry, one for each pixel pair (``CAL_WRITE``):
 
@@ -477,7 +476,8 @@ components that close at different lines are sent in that order. The order
 of records of components that close at the same line is free.
 
 A zone packet is pending from the end of its block's last line until its
-words are sent. Up to eight readbacks wait while the port is busy. A request
+words are sent. A block lasts far longer than a zone packet, so at most one
+zone packet waits. Up to eight readbacks wait while the port is busy. A request
 that finds eight waiting is dropped and sets ``STATUS[1]``. A closed record
 waits in the labeler's store and keeps its label until it is sent. When the
 store has no free label for a new run, the run is counted in
