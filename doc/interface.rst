@@ -335,17 +335,20 @@ lane:
 Column statistics
 ~~~~~~~~~~~~~~~~~
 
-For each column ``c`` the core keeps the last eight values written to it:
-``S_c``, their sum (19 bits), and ``Q_c``, the sum of their squares (35 bits).
-After reset every column holds eight zeros. A pair updates its two columns
-when it passes, so a short line leaves the other columns as they were.
+The core keeps eight line slots of history, and line ``n`` writes slot
+``n mod 8`` of every column that it reaches. For each column ``c``, ``S_c`` is
+the sum of its eight slots (19 bits) and ``Q_c`` the sum of their squares (35
+bits). After reset every slot holds zero. A short line leaves the slots of
+the columns that it did not reach as they were, so such a column's slot
+keeps the value of an older line until a later line with the same slot
+number reaches it.
 
 Windows and flags
 ~~~~~~~~~~~~~~~~~
 
 A window is the eight columns ``c-7`` to ``c`` over the last eight lines, for
-``c`` from 7 to 1,023, and exists in every line numbered 7 or more for each
-column ``c`` that the line reached. It is completed by the pair that holds
+``c`` from 7 to 1,023, and exists from the eighth line after reset on, for
+each column ``c`` that the line reached. It is completed by the pair that holds
 column ``c``. With ``S`` and ``Q`` the sums of ``S_c`` and ``Q_c`` over its
 columns:
 

@@ -209,7 +209,6 @@ class Chip:
         self.base = [0] * 256
         self.slope = [0] * 256
         self.history = [[0] * 8 for _ in range(COLUMNS)]
-        self.written = [0] * COLUMNS
         self.sum = [0] * COLUMNS
         self.square = [0] * COLUMNS
         self.threshold = 0
@@ -301,10 +300,9 @@ class Chip:
         for lane, (x, dark, gain) in enumerate(lanes):
             column = 2 * p + lane
             weight = convert(x, dark, gain, self.base, self.slope)
-            slot = self.written[column] & 7
+            slot = self.line_index & 7
             old = self.history[column][slot]
             self.history[column][slot] = weight
-            self.written[column] += 1
             self.sum[column] += weight - old
             self.square[column] += weight * weight - old * old
 

@@ -643,6 +643,28 @@ def case_lineend(max_runs):
     return stim, combine(expect, limit_runs(12), check_targets(targets, 24))
 
 
+def case_stopclose(max_runs):
+    targets = {}
+    amount = amount_pattern
+    spacing = 1000 // max_runs
+    for k in range(max_runs):
+        add_run(targets, 10, 10 + spacing * k, 12 + spacing * k, amount)
+    for k in range(4):
+        add_run(targets, 14, 100 + 200 * k, 140 + 200 * k, amount)
+    stim, palette, field = exact_case(targets, 18)
+
+    # Stop the lines just after every component closed, with records waiting
+    def after(n):
+        if n == 11:
+            stim.idle(4 * DRAIN)
+            stim.readbacks([model.REG_FREE_LABELS])
+            stim.idle(DRAIN)
+    run_lines(stim, palette, field, gap=1, after=after)
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_FREE_LABELS, model.REG_UNTRACKED_RUNS])
+    return stim, combine(limit_runs(max_runs), check_targets(targets, 18))
+
+
 def case_alternate(max_runs):
     spacing = max(s for s in range(9, 200, 8)
                   if 20 + s * (max_runs - 1) + s // 2 <= 1020)
@@ -931,6 +953,7 @@ CASE_BUILDERS = {
     "short": case_short,
     "reset": case_reset,
     "saturate": case_saturate,
+    "stopclose": case_stopclose,
 }
 
 

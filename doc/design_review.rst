@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and had only the requirements and the plan. Each finding below comes with
+the case that fails it, and the plan was changed before the RTL was written.
+A second reading of the plan against the requirements added the cases S1 to
+S3. The last column names the test or run of this repository that covers
+each finding. Bench runs are runs of the top-level testbench
+``bwp_chip_tb``, selected by ``+test=NAME``, and each case is a folder of
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 8 25 25 20
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - Unit clock-gate enables taken only from the stage before freeze work in flight.
+     - Serious
+     - The last pair of a line completes a thin window at column 1,023 and lines stop: the calibration gate closes with the pair inside, and the alarm comes hours late. A packet frozen mid-way keeps ``out_valid`` high while ``out_clk`` runs.
+     - Each enable is the OR of the previous unit's ``busy`` and the unit's own, and ``busy`` includes pending work (packet, queue, divider, alarm stretch, flush, unread records).
+     - Bench ``labels`` (cases ``lineend`` and ``stopclose`` with a stop of lines), ``core_alarm_tb`` (alarm after a thin window at column 1,023 and a stop), bench ``workload`` (zone packets with exact word counts). Idle power after the drain is not measured yet.
+   * - R2
+     - The output bus cannot meet setup and hold together when launched between rising edges of ``out_clk``.
+     - Serious
+     - Timing pairs a launch on the ``clk`` edge between ``out_clk`` rises with the coincident edge for hold, needing 1.05 ns at the fast corner where setup leaves 0.55 ns at the slow corner.
+     - Launch on the edge that raises ``out_clk`` from flops on the divider's ungated branch, multicycle 2 and 1, with a bench assertion and delay cells for hold.
+     - The assertion in every bench run that ``out_valid`` and ``out_data`` change only after a rising edge of ``out_clk``. Sign-off timing of ``out_*`` at the slow and fast corners is not run yet.
+   * - R3
+     - A reset released in mid-line or mid-packet lets the tail in.
+     - Serious
+     - Release during pair 300: pair 304 is taken as a line start. Release mid-packet: a payload word decodes as a header. A short tail followed at once by a line reads a column record before its write-back.
+     - After release, drop words until ``pix_lval`` and ``pix_tag`` have both been seen low. Forward a pending column-record write-back to a read of the same pair. The interface specification states what a short line does.
+     - Bench ``reset`` with three seeds (releases in lines and packets, clocks stopped at release, readback of reset values), bench ``config`` (case ``short``: short lines followed by a line after one idle word).
+   * - R4
+     - The 64 labels run out above ``MAX_RUNS`` = 21.
+     - Serious
+     - At 32, the previous line's 32 labels and 32 new ones fill the store while 32 closing labels wait for their records to be sent.
+     - 3 x ``MAX_RUNS`` must fit in 64 labels. Above 21 a closing record leaves the store at closure.
+     - Bench ``labels`` (case ``alternate``: phase-shifted one-window runs, ``UNTRACKED_RUNS`` read back as 0, every component reported).
+   * - R5
+     - Several labels can merge away in one cycle, and only one was queued.
+     - Serious
+     - Runs at 300 to 301, 304 to 305 and 308 to 309 under one run at 299 to 310 merge two labels in one cycle, and one is lost.
+     - A 64-entry merged-into table written for every merged-away label in the cycle.
+     - Bench ``labels`` (case ``comb``: 102 combs of three teeth over a bar, ``FREE_LABELS`` read back as 64; case ``merges``).
+   * - R6
+     - Two runs can complete in a line's last cycle, and the line end has no block of free cycles.
+     - Serious
+     - Flags 1, 0, 1 at columns 1,021 to 1,023 complete two runs in one cycle. The next line's first run can complete 5 cycles after the last pair.
+     - The last run completes one cycle late. Flush, combinations and closure reads run in the background through the next line.
+     - Bench ``labels`` (case ``lineend``).
+   * - R7
+     - The formation multiple had no fraction bits.
+     - Serious
+     - A 5% coefficient of variation gives a ratio of 0.0025, so an integer multiple flags every window or none.
+     - ``FORM_K`` is unsigned with 16 fraction bits, compared with the variance against the squared mean as the interface specification gives it.
+     - Bench ``windows`` (case ``formation``: 4% and 6% against ``FORM_K`` = 164), and the model's unit tests.
+   * - R8
+     - The squarer operand was one bit short.
+     - Minor
+     - Pixels of 40,000 in and 30,000 out give ``in + out`` = 70,000, which wraps in a signed 17-bit operand.
+     - Signed 17 bits by unsigned 17 bits.
+     - Bench ``windows`` (case ``squares``: columns stepping between 30,000 and 40,000 and between 0 and 65,535).
+   * - R9
+     - The die was too small for the core.
+     - Serious
+     - The pad ring stands 140 um inside the die edge and its pads are 180 um deep, so a 2.57 mm die leaves 1.90 mm of core, 61% utilization.
+     - The die is the core plus about 2 x 340 um.
+     - The floorplan stage and ``scripts/check_plan.py`` (utilization), in CI.
+   * - R10
+     - The CAL, LOG and CCL macro row did not fit.
+     - Serious
+     - 784.48 + 416.64 + 416.64 + 784.48 = 2,402 um in one row, wider than the core.
+     - CAL, LOG0 and LOG1 in one row, CCL alone above the column-record block.
+     - The macro placement stage, ``scripts/check_plan.py`` (orientation, keep-outs) and the early sign-off run on the placed design, in CI.
+   * - R11
+     - Spare cells could not reach the far side of macros at the core edge.
+     - Serious
+     - The south core edge under C0 lies 220 um plus halo from the channel, and the north edge over H0 191 um plus halo.
+     - Cell strips of at least 20 um between macro rows and the core edge and between back-to-back rows, spare pitch at most 250 um.
+     - The strips are checked by ``scripts/check_plan.py``. The spare-distance script is not written yet, because spare cells come with the routed layout.
+   * - R12
+     - Throughput of 512 cycles a line could not be seen at the ports.
+     - Minor
+     - A line arrives over about 602 ``clk`` cycles, so any elapsed-time count exceeds 512.
+     - ``LINE_CYCLES`` counts the cycles in which a pair waited at the FIFO's read side.
+     - Bench ``workload`` (``FIGURE line_cycles``, goal ``bench_line_cycles`` at most 512).
+   * - S1
+     - The labeler's clock could stop while closed records still wait in its memory.
+     - Serious
+     - Sixteen components close at the last line before a stop. Their five-word packets take 160 cycles, but the labeler's enable drops after the flush, and later reads return stale data.
+     - The labeler's ``busy`` includes every closed record not yet read and every read in progress until its data is taken and its label freed.
+     - Bench ``labels`` (case ``stopclose``).
+   * - S2
+     - Chained merges in one line could lose a component's record.
+     - Serious
+     - Runs labelled 7, 5 and 2 in line n are joined pairwise by two runs of line n+1. Combining 5 into 2 first frees 5 before record 7 reaches it.
+     - Combinations take the highest pending label first.
+     - Bench ``labels`` (case ``merges``, every age order of the three components).
+   * - S3
+     - The 64-bit component record had no field widths or saturation.
+     - Serious
+     - A full-width thin region eight lines high has 8,136 windows, and its deficit from 16-bit weights needs up to 29 bits.
+     - The interface specification fixes the record layout, the deficit scaling and saturation at all ones.
+     - Bench ``windows`` (case ``saturate``), and the model's unit tests.
