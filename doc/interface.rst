@@ -390,6 +390,14 @@ nothing to a record and connect nothing. ``NO_LABEL_RUNS`` stays zero as long
 as the output port keeps up with one record packet a line for every
 component that closes; the tests are held to that.
 
+The labeler combines a line's runs into their records in the background
+while the next line arrives, and needs about 3 x ``MAX_RUNS`` core cycles for
+it. Line ends must therefore be at least 64 core cycles apart (about 55
+``pix_clk`` cycles, pairs and blanking together). Where a short line ends
+sooner after the line before, the records of the components with runs in
+that earlier line are not specified. Column statistics, windows, the alarm
+and zones are not affected.
+
 A component closes at line ``n+1`` when it has a run in line ``n`` and none
 in line ``n+1``. Its record is then sent once. A component with a run in the
 last line before lines stop stays open until the next line arrives.

@@ -25,6 +25,7 @@ module cal_unit (
 );
 
     localparam logic [1:0] OP_CAL = 2'd0;
+    localparam int         BEAT_CFG = 23;
 
     logic        cal_write;
     logic        ram_enable;
@@ -63,8 +64,8 @@ module cal_unit (
     logic [27:0] product_even;
     logic [27:0] product_odd;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0] trans_even;
-    logic [15:0] trans_odd;
+    logic [15:0] transmission_even;
+    logic [15:0] transmission_odd;
 
     // Assemble the entry and write it on word 2
     assign cal_write = in_valid && in_cfg && (in_op == OP_CAL) && (in_word == 2'd2);
@@ -141,8 +142,8 @@ module cal_unit (
     // Subtract the dark level, clamped at zero
     assign dark_even = entry[11:0];
     assign dark_odd  = entry[23:12];
-    assign diff_even = {1'b0, data_2[11:0]} - {1'b0, dark_even};
-    assign diff_odd  = {1'b0, data_2[23:12]} - {1'b0, dark_odd};
+    assign diff_even  = {1'b0, data_2[11:0]} - {1'b0, dark_even};
+    assign diff_odd   = {1'b0, data_2[23:12]} - {1'b0, dark_odd};
     assign level_even = diff_even[12] ? 12'd0 : diff_even[11:0];
     assign level_odd  = diff_odd[12] ? 12'd0 : diff_odd[11:0];
 
@@ -151,7 +152,7 @@ module cal_unit (
             data_3 <= '0;
             gain_3 <= '0;
         end else if (valid_2) begin
-            if (beat_2[23]) begin
+            if (beat_2[BEAT_CFG]) begin
                 data_3 <= data_2;
             end else begin
                 data_3 <= {level_odd, level_even};
@@ -163,8 +164,8 @@ module cal_unit (
     // Apply the gain and saturate at 16 bits
     assign product_even = data_3[11:0] * gain_3[15:0];
     assign product_odd  = data_3[23:12] * gain_3[31:16];
-    assign trans_even   = (product_even[27:24] != 4'd0) ? 16'hFFFF : product_even[23:8];
-    assign trans_odd    = (product_odd[27:24] != 4'd0) ? 16'hFFFF : product_odd[23:8];
+    assign transmission_even = (product_even[27:24] != 4'd0) ? 16'hFFFF : product_even[23:8];
+    assign transmission_odd  = (product_odd[27:24] != 4'd0) ? 16'hFFFF : product_odd[23:8];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -180,7 +181,7 @@ module cal_unit (
             out_valid <= valid_3;
             if (valid_3) begin
                 {out_cfg, out_last, out_pair, out_op, out_addr, out_word} <= beat_3;
-                out_data <= beat_3[23] ? {8'd0, data_3} : {trans_odd, trans_even};
+                out_data <= beat_3[BEAT_CFG] ? {8'd0, data_3} : {transmission_odd, transmission_even};
             end
         end
     end

@@ -139,6 +139,7 @@ module ccl_unit #(
     logic [11:0] head_line_q;
     logic [63:0] above_head;
     logic        head_ready;
+    logic        record_ready;
     logic [5:0]  rec_label;
     logic        take_busy;
     logic [5:0]  take_label;
@@ -269,7 +270,8 @@ module ccl_unit #(
 
     // Pick the completed run
     // A run reaching the last column of a line completes in the cycle after
-    // the line's last pair, where no run of the next line can complete.
+    // the line's last pair. No run of the next line can complete then,
+    // because columns 0 to 6 have no windows.
     assign complete = tail_pending ? run_open : (end_before || end_inside);
     assign complete_left = (tail_pending || open_before) ? run_left : column_even;
     assign complete_right = (tail_pending || end_before) ? run_right : column_even;
@@ -297,7 +299,7 @@ module ccl_unit #(
             if (complete) begin
                 comp_left <= complete_left;
                 comp_right <= complete_right;
-                comp_reach_left <= (complete_left == 10'd0) ? 10'd0 : complete_left - 10'd1;
+                comp_reach_left <= complete_left - 10'd1;
                 comp_reach_right <= {1'b0, complete_right} + 11'd1;
                 comp_deficit <= complete_deficit;
             end
@@ -351,6 +353,10 @@ module ccl_unit #(
     assign allocate = run_tracked && !any_overlap && offer_valid;
 
     // Update both run tables, or move the current line to the previous
+    // The swap comes in the cycle after the tail run's merge, ahead of the
+    // next line's first merge, which follows pair 4 at the earliest. Runs of
+    // the old previous line still waiting for their flush are dropped here,
+    // which only a line shorter than about 3 x MAX_RUNS pairs can cause.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < MAX_RUNS; i++) begin
@@ -553,6 +559,7 @@ module ccl_unit #(
     // cycles, until the head is found again.
     assign above_head = ({64{1'b1}} << head_label_q) << 1;
     assign head_ready = !(|(merge_pending & above_head));
+    assign record_ready = head_valid_q && head_ready && !take_busy && !read_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -568,7 +575,7 @@ module ccl_unit #(
             head_valid_q <= slot_valid[slot_head] && (|head_members) && !read_done;
             head_label_q <= head_label;
             head_line_q <= slot_line[slot_head];
-            rec_pending <= (rec_pending || (head_valid_q && head_ready && !take_busy && !read_done)) && !rec_take;
+            rec_pending <= (rec_pending || record_ready) && !rec_take;
             rec_label <= head_label_q;
             rec_line <= head_line_q;
             if (rec_take && rec_pending) begin
@@ -614,6 +621,10 @@ module ccl_unit #(
     assign give_valid = read_done || (write_done && op_combine) || drop_combine;
     assign give_label = read_done ? take_label : (write_done ? op_merged : combine_label);
 
+    // Step the engine
+    // A flush reads and rewrites the label's record, or writes a new one.
+    // A combination reads the merged record into hold, then the survivor's,
+    // and writes their sum, or a copy where the survivor has none yet.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             engine_state <= ENGINE_IDLE;

@@ -28,6 +28,7 @@ module log_unit (
 );
 
     localparam logic [1:0] OP_LOG = 2'd1;
+    localparam int         BEAT_CFG = 23;
 
     logic        log_write;
     logic        ram_enable;
@@ -160,7 +161,7 @@ module log_unit (
             step_3 <= '0;
             base_3 <= '0;
         end else if (valid_2) begin
-            if (beat_2[23]) begin
+            if (beat_2[BEAT_CFG]) begin
                 step_3 <= {8'd0, data_2};
             end else begin
                 step_3 <= {product_odd[23:8], product_even[23:8]};
@@ -177,7 +178,7 @@ module log_unit (
         if (!rst_n) begin
             sum_4 <= '0;
         end else if (valid_3) begin
-            if (beat_3[23]) begin
+            if (beat_3[BEAT_CFG]) begin
                 sum_4 <= {12'd0, step_3[23:0]};
             end else begin
                 sum_4 <= {sum_odd, sum_even};
@@ -203,7 +204,7 @@ module log_unit (
             out_valid <= valid_4;
             if (valid_4) begin
                 {out_cfg, out_last, out_pair, out_op, out_addr, out_word} <= beat_4;
-                out_data <= beat_4[23] ? {8'd0, sum_4[23:0]} : {weight_odd, weight_even};
+                out_data <= beat_4[BEAT_CFG] ? {8'd0, sum_4[23:0]} : {weight_odd, weight_even};
             end
         end
     end
