@@ -1,0 +1,189 @@
+# Layout settings by stage
+
+# Run folders
+proc flow_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set results [flow_env FLOW_RESULTS build/flow]
+set netlist [flow_env FLOW_NETLIST build/synth/bwp_chip.v]
+set sdc_file [flow_env FLOW_SDC constraints/func.sdc]
+set top bwp_chip
+
+# Threads
+# Pinned so that runs repeat; a busy machine may lower it through FLOW_THREADS.
+set threads [flow_env FLOW_THREADS 8]
+
+# Kit views
+set pdk [file join [flow_env PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
+set platform [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
+
+# The layout uses the open flow platform's technology, cell and pad views,
+# which sign-off reads too; the memories' views come from the kit.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set io_lef $platform/lef/sg13g2_io.lef
+set bondpad_lef $platform/lef/bondpad_70x70.lef
+set rc_file $platform/setRC.tcl
+
+set sram_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set sram_lefs {}
+foreach master $sram_masters {
+    lappend sram_lefs $pdk/sg13g2_sram/lef/$master.lef
+}
+
+set slow_libs [list \
+    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Floorplan
+# The 12 macros take 1,502,579 um2: five 512x64 (150,102 each), two 256x32
+# (49,489), four two-port 512x32 (150,650) and one 64x64 (50,489). The first
+# synthesis gives 798,587 um2 of cells, 9,085 of them flops. Their scan twins
+# add 14.5 um2 each, 131,871 um2 in all, and the clock tree and repair about
+# 15% more, so the cells come to 1,070,027 um2. At 52% of the core for cells
+# and macros the core is (1,502,579 + 1,070,027) / 0.52 = 4.95 mm2, 2.224 mm
+# a side. In whole sites of 0.48 um and rows of 3.78 um the core is 2227.20
+# um wide (4640 sites) and 2226.42 um high (589 rows), 51.9% full.
+set core_width 2227.20
+set core_height 2226.42
+
+# The pad ring's outer edge is 140 um inside the die (70 um bond pad and 70 um
+# to the seal ring), pads are 180 um deep, and 26 um between pads and core
+# hold the core ring. The core corner lies on the site grid in x and on the
+# row grid in y, counted from the die corner, so the tracks need no offset.
+set sealring_offset 70
+set bondpad_size 70
+set pad_depth 180
+set pad_offset [expr {$sealring_offset + $bondpad_size}]
+set core_x 346.08
+set core_y 347.76
+set die_size 2920
+set site CoreSite
+
+# Signal tracks on the cells' pin grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+
+# Pad ring
+# A side between the corner cells is 2280 um, room for 28 slots 81 um apart
+# starting 6 um past the corner. The slots leave a gap of at least 1 um
+# between pads, which takes an I/O filler, as two supply pads must not abut.
+# Lists run west to east on north and south, south to north on west and east.
+# The pixel pads take the upper west side, clear of the column-record block,
+# and its supply pads the lower part.
+set pad_slot_pitch 81
+set pad_slot_start 6
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set pad_corner sg13g2_Corner
+set bondpad_master bondpad_70x70
+
+set pads(west) {
+    2 u_pad_iovdd_west    4 u_pad_vdd_west       6 u_pad_vss_west     8 u_pad_iovss_west
+    10 u_pad_pix_lval    11 u_pad_pix_tag       12 u_pad_pix_data_0  13 u_pad_pix_data_1
+    14 u_pad_pix_data_2  15 u_pad_pix_data_3    16 u_pad_pix_data_4  17 u_pad_pix_data_5
+    18 u_pad_pix_data_6  19 u_pad_pix_clk       20 u_pad_pix_data_7  21 u_pad_pix_data_8
+    22 u_pad_pix_data_9  23 u_pad_pix_data_10   24 u_pad_pix_data_11 25 u_pad_pix_data_12
+    26 u_pad_pix_data_13 27 u_pad_pix_data_14
+}
+set pads(north) {
+    0 u_pad_pix_data_15  1 u_pad_pix_data_16    2 u_pad_pix_data_17  3 u_pad_pix_data_18
+    4 u_pad_pix_data_19  5 u_pad_pix_data_20    6 u_pad_pix_data_21  7 u_pad_pix_data_22
+    8 u_pad_pix_data_23  10 u_pad_iovdd_north  11 u_pad_iovss_north 13 u_pad_vdd_north_0
+    14 u_pad_vss_north_0 20 u_pad_vdd_north_1  21 u_pad_vss_north_1 24 u_pad_alarm
+}
+set pads(east) {
+    3 u_pad_out_data_0   4 u_pad_out_data_1     5 u_pad_out_data_2   6 u_pad_out_data_3
+    7 u_pad_iovss_east   8 u_pad_out_data_4     9 u_pad_out_data_5   10 u_pad_out_data_6
+    11 u_pad_out_data_7  12 u_pad_vdd_east     13 u_pad_out_clk     14 u_pad_vss_east
+    15 u_pad_out_valid   16 u_pad_out_data_8   17 u_pad_out_data_9  18 u_pad_out_data_10
+    19 u_pad_out_data_11 20 u_pad_iovdd_east   21 u_pad_out_data_12 22 u_pad_out_data_13
+    23 u_pad_out_data_14 24 u_pad_out_data_15
+}
+set pads(south) {
+    1 u_pad_scan_in_0    2 u_pad_scan_out_0     4 u_pad_vdd_south_0  5 u_pad_vss_south_0
+    7 u_pad_scan_in_1    8 u_pad_scan_out_1    10 u_pad_iovdd_south 11 u_pad_iovss_south
+    12 u_pad_test_mode  13 u_pad_scan_en       15 u_pad_scan_in_2   16 u_pad_scan_out_2
+    18 u_pad_vdd_south_1 19 u_pad_vss_south_1  21 u_pad_scan_in_3   22 u_pad_scan_out_3
+    24 u_pad_clk         25 u_pad_rst_n
+}
+
+# Macros
+# Offsets count from the core edge. Rows keep a strip of cells at least 20 um
+# wide to the core edge and between macro rows that stand back to back, so
+# that spare cells reach the far side of every macro. No signal layer crosses
+# a macro upright, so the gaps between macros carry the buses between the
+# macro rows, and a corridor west of CAL the pixel bus.
+set macro_edge_strip 22.68
+set macro_back_strip 30.24
+set macro_gap 48.0
+set west_corridor 96.0
+set history_channel 120.96
+set colrec_channel 173.88
+set macro_halo 4.0
+set row_min_width 16.0
+set mouth_depth 30.0
+set mouth_density 20.0
+
+# Scan
+set scan_chains 4
+set scan_swap {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_band 40.0
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# Power grid
+# The workload power is only estimated so far: about 60 mW, 50 mA at 1.2 V.
+# The limit is 1.6% of 1.2 V, 19.2 mV on each net. A square mesh fed at its
+# edge drops about 0.074 * I * Rsq at its centre, with Rsq the sheet
+# resistance along its lines: 6 um of TopMetal1 (0.021 ohm/sq) every 120 um
+# gives 0.42 ohm/sq and TopMetal2 (0.0145 ohm/sq) 0.29, so the mesh drops
+# about 1.3 mV. The ring takes each pad's 8.3 mA, and between two VDD pads up
+# to 1.5 mm of 8 um ring carry half of it each way, 3.9 ohm and about 8 mV
+# where the mesh shares none of it. Rails and via stacks add under 1 mV at
+# this density, which leaves near half the limit for hot spots and a higher
+# measured power.
+set ring_width 8.0
+set ring_spacing 5.0
+set ring_core_offset 3.0
+set mesh_width 6.0
+set mesh_pitch 120.0
+set mesh_offset 30.0
+set rail_width 0.44
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# Placement
+# The cells fill about 30% of the free core, so a target density of 0.6
+# keeps each unit compact without crowding the channels.
+set place_density 0.60
+set read_flop_rows 2
+set place_pad_left 0
+set place_pad_right 0
+set signal_min_layer Metal2
+set signal_max_layer Metal5
+set clock_min_layer Metal3
+set setup_margin 0.0
+
+# Share of each layer kept back for detailed routing in the overflow estimate
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

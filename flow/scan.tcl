@@ -1,0 +1,60 @@
+# Scan flop swap
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+
+read_db $results/2_macros.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the scan enable
+set scan_en_pad [$block findInst u_pad_scan_en]
+if {$scan_en_pad eq "NULL"} {
+    error "the scan enable pad u_pad_scan_en is missing"
+}
+set scan_en [[$scan_en_pad findITerm p2c] getNet]
+if {$scan_en eq "NULL"} {
+    set scan_en [odb::dbNet_create $block scan_en_core]
+    [$scan_en_pad findITerm p2c] connect $scan_en
+}
+
+# Swap each flop for its scan twin
+# The twin keeps the name and the signal nets. SCE joins the scan enable now,
+# and SCD stays open until the chains are stitched after placement.
+array set twin $scan_swap
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![info exists twin($master_name)]} {
+        continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin($master_name)] $name]
+    foreach {pin net} $connections {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_en
+    incr swapped
+}
+puts "Swapped $swapped flops for scan flops"
+
+# Check that no plain flop is left
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm SCD] eq "NULL"
+        && ![string match *gcp* [$master getName]]} {
+        error "flop [$inst getName] ([$master getName]) has no scan twin"
+    }
+}
+
+# Save the netlist
+global_connect
+write_db $results/3_scan.odb
