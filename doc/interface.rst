@@ -487,8 +487,11 @@ components that close at different lines are sent in that order. The order
 of records of components that close at the same line is free.
 
 A zone packet is pending from the end of its block's last line until its
-words are sent. A block lasts far longer than a zone packet, so at most one
-zone packet waits. Up to eight readbacks wait while the port is busy. A request
+words are sent. A block of full lines lasts far longer than a zone packet,
+so at most one zone packet waits. A block whose last line ends while the
+zone packet before it still waits or is being sent, which only very short
+lines can cause, gets no zone packet, and the gap shows in the block numbers
+of the headers. Up to eight readbacks wait while the port is busy. A request
 that finds eight waiting is dropped and sets ``STATUS[1]``. A closed record
 waits in the labeler's store and keeps its label until it is sent. When the
 store has no free label for a new run, the run is counted in

@@ -328,7 +328,7 @@ def write_hex(path, words, digits, end):
         handle.write(f"{end:0{digits}x}\n")
 
 
-def finish(name, stim, max_runs, expect=None):
+def finish(name, stim, max_runs, expect=None, root=CASES):
     check_guard(stim.words)
     chip = model.Chip(max_runs=max_runs).run(stim.words)
     drained = port_check(chip)
@@ -337,7 +337,7 @@ def finish(name, stim, max_runs, expect=None):
     if expect:
         expect(chip)
 
-    folder = os.path.join(CASES, name)
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "stim.hex"), stim.words, 7, model.STIM_END)
     write_hex(os.path.join(folder, "zone.hex"), chip.zone_words(), 5, 0x10000)
@@ -961,6 +961,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="cases to write, all by default")
     parser.add_argument("--max-runs", type=int, default=model.MAX_RUNS)
+    parser.add_argument("--out", default=CASES, help="folder to write the cases into")
     args = parser.parse_args()
 
     names = args.cases or list(CASE_BUILDERS)
@@ -968,7 +969,7 @@ def main():
     for name in names:
         print(f"generating {name}", flush=True)
         stim, expect = CASE_BUILDERS[name](args.max_runs)
-        finish(name, stim, args.max_runs, expect)
+        finish(name, stim, args.max_runs, expect, args.out)
         total += len(stim)
     print(f"{len(names)} cases, {total} stim words")
     return 0

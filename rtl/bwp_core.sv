@@ -1,7 +1,7 @@
 // Processor core
 
 module bwp_core #(
-    parameter int MAX_RUNS = 16
+    parameter int MAX_RUNS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Streaming connected-component labeler
 
 module ccl_unit #(
-    parameter int MAX_RUNS = 16
+    parameter int MAX_RUNS = 12
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -39,8 +39,8 @@ module out_fmt (
 
     localparam int ZONES = 32;
     localparam int QUEUE_DEPTH = 8;
-    localparam int DIVIDER_STAGES = 4;
-    localparam int STEPS_PER_STAGE = 4;
+    localparam int DIVIDER_STAGES = 6;
+    localparam int STAGE_STEPS [DIVIDER_STAGES] = '{3, 3, 3, 3, 2, 2};
 
     localparam logic [1:0] ZONE_IDLE = 2'd0;
     localparam logic [1:0] ZONE_FILL = 2'd1;
@@ -336,7 +336,7 @@ module out_fmt (
         end
     end
 
-    // Divide by 16 n, four quotient bits a stage
+    // Divide by 16 n, two or three quotient bits a stage
     // The sum is below 16 n times 65536, so the first remainder is below n
     // and every quotient fits in 16 bits. A zone can be one pair wide, so
     // sums finish up to one a cycle and the divider takes one every cycle.
@@ -347,7 +347,7 @@ module out_fmt (
             logic [9:0]  trial;
             remainder = divider_remainder[stage];
             bits      = divider_bits[stage];
-            for (int step = 0; step < STEPS_PER_STAGE; step++) begin
+            for (int step = 0; step < STAGE_STEPS[stage]; step++) begin
                 trial = {remainder, bits[15]};
                 bits  = {bits[14:0], 1'b0};
                 if (trial >= divider_pairs[stage]) begin
