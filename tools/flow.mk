@@ -1,0 +1,70 @@
+# Team tools for synthesis, layout, simulation and equivalence
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+TOOL_THREADS ?= 4
+KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Slow corner views, cells first since the first file sets the units
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib) \
+             $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/func.sdc
+
+$(SYNTH_DIR)/bwp_chip.v $(SYNTH_DIR)/bwp_chip.cells.rpt &: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(SYNTH_TOOL), log in $(SYNTH_DIR)/synth.log"
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^synth:|FLOW-040|SEQ-011' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/bwp_chip.v
+
+# Equivalence of a netlist with the RTL
+# The checker refuses inputs in its own folder and paths through a link, so
+# it runs in the real folder with its inputs one level below. Both designs
+# take the pads as wires from eqcheck/pads.v, since a pad compared as a box
+# would hide test_mode and scan_en from the job's constants. These hold scan
+# test off, so the stitched chains and the scan outputs compare in functional
+# mode. The copy of the netlist leaves out bond pads and supply pads, which
+# have no function, and the job ignores the pad ring's corners and fillers.
+EQUIV_NETLIST ?= build/flow/5_place.v
+EQUIV_DIR := build/equiv
+CELL_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS),'$(lib)'))
+RING_FILLERS := sg13g2_Corner $(foreach width,200 400 1000 2000 4000 10000,sg13g2_Filler$(width))
+
+# The last synthesis only lends its hints, which the checker takes on no
+# trust, so it is not rebuilt for this target.
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) | $(SYNTH_DIR)/bwp_chip.v
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)/equiv.log"
+	$(SYNTH_TOOL) ref --top bwp_chip $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
+	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES) tools/eqcheck/pads.v \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	awk '/^[ \t]*(bondpad_70x70|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)) /{skip=1} !skip{print} skip&&/\);/{skip=0}' \
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp tools/eqcheck/pads.v $(EQUIV_DIR)/in/pads.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@IGNORED@|$(subst $(space),$(comma)$(space),$(RING_FILLERS))|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict' run.log; exit $$status
