@@ -100,3 +100,15 @@ ci-flow: place check-plan
 .PHONY: clean
 clean:
 	rm -rf $(R)
+
+# Generated cases against their generator
+.PHONY: cases-current
+cases-current:
+	@rm -rf build/cases_check
+	python3 model/gen_cases.py --out build/cases_check > build/cases_check.log
+	diff -r build/cases_check tests/cases --exclude=README.rst
+
+# Landing checks, as CI runs them
+.PHONY: check
+check:
+	scripts/run_checks.sh

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+    local name=$1
+    shift
+    echo "check: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "check: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "check: $name FAILED after $((SECONDS - start)) s"
+    fi
+}
+
+# Require the sign-off verdict line, since a crash can still exit 0
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/bwp_chip.toml "$@" --out "$out" > "$out.log" 2>&1
+    local status=$?
+    tail -25 "$out.log"
+    [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log"
+}
+
+mkdir -p build/checks
+
+step "model unit tests" python3 -m pytest -q model
+step "cases are current" make -s cases-current
+step "sign-off lock, design, bench and mutants" \
+    signoff_step build/checks/signoff_bench --only lock,design,bench,mutants
+step "alarm latency from the FIFO read" make -s alarm-test
+step "flow through placement" make -s ci-flow
+step "equivalence of the placed netlist" make -s equiv
+step "early sign-off on the placed design" \
+    signoff_step build/checks/signoff_early --early build/flow/5_place.def
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
