@@ -69,6 +69,7 @@ set_input_delay 0.0 -clock clk [get_ports {test_mode scan_en rst_n}]
 set_dont_touch [get_cells {
     u_pad_*
     u_core.u_clk_rst.*.u_cell
+    u_core.u_clk_rst.u_test_enable_gate
     u_core.u_scan_out_gate*
 }]
 
