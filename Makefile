@@ -112,3 +112,8 @@ cases-current:
 .PHONY: check
 check:
 	scripts/run_checks.sh
+
+# Back end after placement, the GDS and hand-off views, and the project's checks
+-include flow/backend.mk
+-include flow/release.mk
+-include scripts/checks.mk

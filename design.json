@@ -20,23 +20,46 @@
     "rtl/ccl_record_combine.sv",
     "rtl/ccl_unit.sv",
     "rtl/out_fmt.sv",
+    "rtl/reset_mux.sv",
     "rtl/clk_rst.sv",
     "rtl/bwp_core.sv",
     "rtl/bwp_chip.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "pix_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "bwp_chip_tb",
-    "files": ["tb/bwp_chip_tb.sv"],
+    "files": [
+      "tb/bwp_chip_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=labels", "+test=windows", "+test=config", "+test=reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=labels",
+      "+test=windows",
+      "+test=config",
+      "+test=reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/bwp_model.py",
@@ -49,8 +72,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.tcl",
-    "sdc": ["constraints/func.sdc"]
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

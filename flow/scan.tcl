@@ -46,6 +46,28 @@ foreach inst [$block getInsts] {
 }
 puts "Swapped $swapped flops for scan flops"
 
+# Open every inferred clock gate in scan shift
+# Synthesis ties their test enables low; the unit gates already take the
+# test enable cell's output, which is test_mode and scan_en together.
+set test_enable_gate [$block findInst u_core.u_clk_rst.u_test_enable_gate]
+if {$test_enable_gate eq "NULL"} {
+    error "the test enable cell u_core.u_clk_rst.u_test_enable_gate is missing"
+}
+set test_enable [[$test_enable_gate findITerm X] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce eq "NULL" || ![string match *gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[$sce getNet] ne $test_enable} {
+        $sce disconnect
+        $sce connect $test_enable
+        incr opened
+    }
+}
+puts "Tied the test enable of $opened inferred clock gates"
+
 # Check that no plain flop is left
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

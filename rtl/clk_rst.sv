@@ -60,8 +60,19 @@ module clk_rst (
     );
 
     // Bypass the synchronizers in scan test
-    assign core_rst_n = test_mode ? rst_n : core_release;
-    assign pix_rst_n  = test_mode ? rst_n : pixel_release;
+    reset_mux u_core_rst_mux (
+        .rst0_n    (core_release),
+        .rst1_n    (rst_n),
+        .select    (test_mode),
+        .rst_out_n (core_rst_n)
+    );
+
+    reset_mux u_pixel_rst_mux (
+        .rst0_n    (pixel_release),
+        .rst1_n    (rst_n),
+        .select    (test_mode),
+        .rst_out_n (pix_rst_n)
+    );
 
     // Register the unit enables beside their gates
     // They reset to 1, so the unit clocks run through reset and the memory
@@ -115,7 +126,13 @@ module clk_rst (
     end
 
     // Gate each unit at the first stage of the tree
-    assign test_enable = test_mode && scan_en;
+    // The layout ties the test enable of every inferred gate to this cell's
+    // output, so it is a kept kit cell with a fixed name.
+    sg13g2_and2_1 u_test_enable_gate (
+        .A (test_mode),
+        .B (scan_en),
+        .X (test_enable)
+    );
 
     clock_gate u_cal_gate (
         .clk         (clk),

@@ -1,0 +1,18 @@
+// Reset multiplexer
+
+module reset_mux (
+    input  logic rst0_n,
+    input  logic rst1_n,
+    input  logic select,
+    output logic rst_out_n
+);
+
+    // Keep one mux cell so that the raw reset reaches no flop through logic
+    sg13g2_mux2_1 u_cell (
+        .A0 (rst0_n),
+        .A1 (rst1_n),
+        .S  (select),
+        .X  (rst_out_n)
+    );
+
+endmodule
