@@ -68,3 +68,22 @@ equiv: $(EQUIV_NETLIST) | $(SYNTH_DIR)/bwp_chip.v
 	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict' run.log; exit $$status
+
+# Alarm latency from the FIFO read, a core-level bench of the project's own
+# The kit models' timing checks are off: the bench runs on ideal clocks.
+SIM_MODELS := $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/verilog/$(master).v) \
+              $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REFS)/sg13g2_io/verilog/sg13g2_io.v
+ALARM_DIR := build/alarm
+
+.PHONY: alarm-test
+alarm-test:
+	@mkdir -p $(ALARM_DIR)
+	@echo "simulation: core_alarm_tb on $(SIM_TOOL), log in $(ALARM_DIR)/sim.log"
+	$(SIM_TOOL) sim -nospecify $(foreach model,$(SIM_MODELS),-v $(model)) $(RTL_FILES) tb/core_alarm_tb.sv \
+	    --top core_alarm_tb +period_ns=8.51 > $(ALARM_DIR)/sim.log 2>&1 || { tail -20 $(ALARM_DIR)/sim.log; exit 1; }
+	@grep -E '^FIGURE|^BENCH' $(ALARM_DIR)/sim.log
+	@! grep -q '^BENCH FAIL' $(ALARM_DIR)/sim.log && grep -q '^BENCH PASS' $(ALARM_DIR)/sim.log
