@@ -1,0 +1,54 @@
+Runs
+====
+
+One row for each run of the layout flow that decided something. Slack is
+setup slack at the slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns
+of setup uncertainty. Before the clock tree is built the clocks are ideal,
+so hold is not meaningful and is not given. Overflow is the trial global
+route's count of edges over the capacity kept for detailed routing. Cells
+are synthesized logic cells without buffers and ties. Area is the standard
+cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Cells
+   * - :doc:`r01_first_synthesis`
+     - 1739e3c
+     - Synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,652
+   * - :doc:`r02_trial_placement`
+     - 78b5459
+     - Placement
+     - +0.40
+     - 0.00
+     - 
+     - 4,128 edges, none over full capacity
+     - not run
+     - 50.6%
+     - 42,652
+   * - :doc:`r03_max_runs_12`
+     - aaf779d
+     - Placement
+     - +0.36
+     - 0.00
+     - 
+     - 3,695 edges, none over full capacity
+     - not run
+     - 50%
+     - 41,129
