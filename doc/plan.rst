@@ -212,13 +212,17 @@ Floorplan
 ---------
 
 Core utilization is 52% (cells and macros over the core area). The 12
-macros take 1.50 mm2. With about 0.6 mm2 of synthesized cells and 15% more
-from the clock tree and repair, the core is about 2.07 mm square. The kit's
-pad ring stands 140 um inside the die edge (70 um bond pads and 70 um to
-the seal ring), its pads are 180 um deep, and a core ring of about 20 um
-follows, so the die is the core plus about 2 x 340 um, about 2.75 mm square.
-A side of that die has room for 26 pad slots of 80 um, and the busiest side
-needs 22.
+macros take 1.503 mm2. The first synthesis gave 0.799 mm2 of cells, scan
+flops add 0.132 mm2 and the clock tree and repair about 15% more, so cells
+and macros come to 2.573 mm2 and the core to 4.95 mm2, 2.227 mm by 2.226 mm
+in whole sites and rows. The estimate before synthesis was 0.6 mm2 of cells
+and a 2.07 mm core. The kit's pad ring stands 140 um inside the die edge (70
+um bond pads and 70 um to the seal ring), its pads are 180 um deep, and a
+core ring of 26 um follows, so the die is the core plus about 2 x 346 um,
+2.92 mm square. A side of that die has room for 28 pad slots of 80 um, and
+the busiest side needs 22. With ``MAX_RUNS`` set to 12 after that synthesis
+the cells shrank to 0.768 mm2, and the same core is 50% full after
+placement.
 
 ::
 
