@@ -77,7 +77,7 @@ def lef_sizes(paths):
     sizes = {}
     for path in paths:
         text = open(path).read()
-        for master, width, height in re.findall(r"MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+        for master, width, height in re.findall(r"^MACRO (\S+)\s*\n.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
             sizes.setdefault(master, (float(width), float(height)))
     return sizes
 

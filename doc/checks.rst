@@ -1,0 +1,151 @@
+Project checks
+==============
+
+The sign-off command judges the chip's function, logic, timing, layout and
+decks. Some targets of the specification lie outside what it measures, and
+the project holds the final layout to those with short scripts of its own in
+``scripts/``. Each prints its progress, ends with a line that says passed or
+FAIL, and exits with a non-zero status on a miss.
+
+All of them run on the final layout with ``make own-checks``, which runs each
+in turn and ends with a count of those that passed and failed. Each also has
+a target of its own. ``FINAL_DEF`` and ``FINAL_NETLIST`` default to
+``build/flow/final.def`` and ``build/flow/final.v``, and point the checks at
+another layout, such as the placed design::
+
+    make own-checks FINAL_DEF=build/flow/5_place.def FINAL_NETLIST=build/flow/5_place.v
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 14 20
+
+   * - Target
+     - Measure
+     - Bound
+     - Script
+   * - ``own-plan``
+     - Pad sides and order, macro rows, orientations, channels and strips,
+       scan chains, and signal wiring and ports on Metal1 to Metal5, against
+       the floorplan of the design plan
+     - As planned
+     - ``check_plan.py``
+   * - ``own-utilization``
+     - Area of cells and macros inside the core over the core area. Filler
+       and decap cells (LEF class CORE SPACER) are left out. Tree, repair,
+       tie, antenna and spare cells count.
+     - 52%, within 50% to 54%
+     - ``check_utilization.py``
+   * - ``own-clock-gating``
+     - Share of flip-flops whose clock pin leads back, through buffers and
+       inverters, to a clock gate whose enable is not tied high. Spare
+       flip-flops are left out.
+     - At least 90%
+     - ``check_clock_gating.py``
+   * - ``own-idle-power``
+     - Standard-cell power (total less macro and pad power) in the idle gap
+       of the ``labels`` run, over that of the ``workload`` run, both from
+       the sign-off command's power check
+     - At most 15%
+     - ``check_idle_power.py``
+   * - ``own-spares``
+     - Distance from each point of a 10 um grid over the whole core, macros
+       included, to the centre of the nearest spare-cell group
+     - At most 200 um
+     - ``check_spares.py``
+   * - ``own-topmetal2``
+     - Space between TopMetal2 shapes where one is wider than 5 um and they
+       run side by side for over 50 um. The DEF gives the special wiring,
+       its vias and the pins, and the GDS adds the pad cells once it exists.
+     - At least 5 um
+     - ``check_topmetal2.py``
+   * - ``own-clock-slew``
+     - Slew at every register clock pin at the slow corner, where an SDC sets
+       ``set_max_transition -clock_path``
+     - The SDC's limit
+     - ``check_clock_slew.py``
+   * - ``own-reset-outputs``
+     - Four-state simulation of the netlist in Icarus Verilog. ``rst_n`` is
+       low for its minimum of 30 ns from the start, then the clocks run for
+       1,200 ``clk`` cycles with ``test_mode`` low. ``out_valid``,
+       ``out_clk``, ``alarm`` and ``scan_out`` are sampled at every falling
+       ``clk`` edge from the second on.
+     - Never unknown, and ``out_clk`` runs
+     - ``check_reset_outputs.py``
+   * - ``own-scan-flush``
+     - Simulation of the netlist in Verilator with ``test_mode`` and
+       ``scan_en`` high and ``clk`` at 40 ns. Each chain is traced from its
+       ``scan_in`` pad through the SCD pins to its output gate, and 256 bits
+       (a 0011 flush, then random bits) are compared at ``scan_out`` with
+       those sent one chain length before.
+     - No wrong bit in any of the four chains
+     - ``scan_flush.py``
+
+Utilization
+-----------
+
+Two points either side of 52% put the core side within 2% (about 43 um) of
+the side that gives exactly 52%. Further off, the core no longer fits the
+netlist it was sized for, and the floorplan is redone. At placement the
+figure is about 2 to 4 points lower, since the clock tree, hold repair and
+spare cells come later.
+
+Idle power
+----------
+
+The sign-off command computes power over the window that the ``[power]``
+table of a configuration names. The chip's configuration names the lines
+window of the ``workload`` run. ``signoff/bwp_chip_idle.toml`` repeats it
+with the ``labels`` run and its idle gap, between the figures
+``idle_start_ns`` and ``idle_end_ns`` that the run prints once the units
+have drained. ``own-idle-power`` runs each configuration with
+``--only power`` into a folder of its own under ``build/own_checks`` and
+compares the two reports. It fails when the two configurations differ in
+anything but ``[power]``, so a change to the chip's configuration is copied
+to the idle one. Both name ``build/flow/final.def``, which ``FINAL_DEF``
+does not move.
+
+Simulation models
+-----------------
+
+Both simulations use the kit's cell, pad and SRAM models, from a copy made
+at run time in the build folder. The kit's cells read their inputs through
+delayed copies that only their timing checks drive, so the copy joins those
+to the pins and drops the specify blocks. Pad pins get their direction, and
+the bond pads an empty model. In the Icarus run, flip-flop and latch outputs
+take 10 ps, so that a flip-flop behind zero-delay clock buffers does not
+take its neighbour's new value.
+
+Status
+------
+
+No routed layout exists yet. On the placed design (``5_place``) the checks
+gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - Plan
+     - Passed
+   * - Utilization
+     - 49.9%, under the band, before the clock tree, repair and spare cells
+   * - Clock gating
+     - 93.7%, 8,233 of 8,782 flip-flops. The 508 of the pixel domain trace back to
+       the test clock mux and 41 to the free ``clk``.
+   * - Idle power
+     - Not run, as the power check needs a routed layout
+   * - Spares
+     - Failed, as the placed design has no spare cells yet
+   * - TopMetal2
+     - Passed. The closest pair is the core ring, at 5.0 um.
+   * - Clock slew
+     - No SDC sets a clock-path limit, so the check does not apply
+   * - Reset outputs
+     - Passed
+   * - Scan flush
+     - Passed, chains of 2,195, 2,196, 2,195 and 2,196 flip-flops

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Distance from every core point to the nearest spare-cell group."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+import numpy
+
+from design_files import layout_lefs, read_def, read_lef
+
+# Straight-line distance to the centre of a spare-cell group, over the whole
+# core with the macros, sampled on a 10 um grid that includes the core edges.
+LIMIT_UM = 200.0
+STEP_UM = 10.0
+SPARE_NAME = re.compile(r"^(spare_\d+)_")
+
+
+def listed_spares(path):
+    """Instances and their groups from the back end's spare-cell map."""
+    rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
+    header = rows[0] if rows and "instance" in rows[0] else None
+    instance = header.index("instance") if header else 0
+    group = header.index("group") if header and "group" in header else None
+    return {row[instance]: row[group] if group is not None else row[instance] for row in rows[1 if header else 0:]}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="final DEF")
+    parser.add_argument("--spares", default="build/flow/spares.tsv", help="spare-cell map from the back end")
+    parser.add_argument("--config", default="flow/config.tcl", help="the flow's settings")
+    args = parser.parse_args()
+
+    print(f"spares: reading {args.def_file}")
+    masters = read_lef(layout_lefs(args.config))
+    layout = read_def(args.def_file, masters)
+
+    # Find the spare cells and their groups
+    if os.path.exists(args.spares):
+        groups = listed_spares(args.spares)
+        missing = [name for name in groups if name not in layout.components]
+        if missing:
+            print(f"spares: FAIL, {len(missing)} cells of {args.spares} are not in the layout, such as {missing[0]}")
+            return 1
+        print(f"spares: {len(groups)} spare cells listed in {args.spares}")
+    else:
+        groups = {name: SPARE_NAME.match(name).group(1) for name in layout.components if SPARE_NAME.match(name)}
+        print(f"spares: no {args.spares}, so the cells named spare_N_*: {len(groups)}")
+    unplaced = [name for name in groups if layout.components[name][1] is None]
+    if unplaced:
+        print(f"spares: FAIL, {len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
+        return 1
+    if not groups:
+        print("spares: FAIL, the layout has no spare cells")
+        return 1
+    members = {}
+    for name, group in groups.items():
+        box = layout.components[name][1]
+        members.setdefault(group, []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    centres = numpy.array([numpy.mean(points, axis=0) for points in members.values()])
+    spread = max(numpy.hypot(*(numpy.array(points) - centre).T).max() for points, centre in zip(members.values(), centres))
+    print(f"spares: {len(members)} groups, cells at most {spread:.1f} um from their group's centre")
+
+    # Sample the core
+    left, bottom, right, top = layout.core
+    xs = numpy.linspace(left, right, math.ceil((right - left) / STEP_UM) + 1)
+    ys = numpy.linspace(bottom, top, math.ceil((top - bottom) / STEP_UM) + 1)
+    print(f"spares: sampling the core {right - left:.1f} x {top - bottom:.1f} um on {len(xs)} x {len(ys)} points")
+    nearest = numpy.empty((len(ys), len(xs)))
+    for row, y in enumerate(ys):
+        dx = xs[:, None] - centres[None, :, 0]
+        dy = y - centres[None, :, 1]
+        nearest[row] = numpy.sqrt(dx * dx + dy * dy).min(axis=1)
+
+    worst = numpy.unravel_index(nearest.argmax(), nearest.shape)
+    far = int((nearest > LIMIT_UM).sum())
+    worst_text = f"farthest point ({xs[worst[1]]:.0f}, {ys[worst[0]]:.0f}) um is {nearest[worst]:.1f} um from a spare group"
+    if far:
+        print(f"spares: FAIL, {far} of {nearest.size} points lie over {LIMIT_UM:.0f} um from a spare group, {worst_text}")
+        return 1
+    print(f"spares: passed, {worst_text}, limit {LIMIT_UM:.0f} um")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,74 @@
+# Project's own checks on the final layout
+
+FINAL_DEF ?= build/flow/final.def
+FINAL_NETLIST ?= build/flow/final.v
+FINAL_GDS ?= build/flow/final.gds
+SPARE_LIST ?= build/flow/spares.tsv
+OWN_DIR ?= build/own_checks
+OWN_THREADS ?= 4
+
+OWN_CHECKS := own-plan own-utilization own-clock-gating own-topmetal2 own-spares own-clock-slew \
+              own-reset-outputs own-scan-flush own-idle-power
+
+# Stop with a clear message when a layout file is missing
+define own_need
+	@test -f $(1) || { echo "$(2): FAIL, there is no $(1) yet"; exit 1; }
+endef
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, and list those that failed
+own-checks:
+	@passed=0; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own checks: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed="$$failed $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$(echo $$failed | wc -w) failed$${failed:+:$$failed}"; \
+	[ -z "$$failed" ]
+
+own-plan:
+	$(call own_need,$(FINAL_DEF),plan)
+	python3 scripts/check_plan.py $(FINAL_DEF) --config $(CONFIG)
+
+own-utilization:
+	$(call own_need,$(FINAL_DEF),utilization)
+	python3 scripts/check_utilization.py $(FINAL_DEF) --config $(CONFIG)
+
+own-clock-gating:
+	$(call own_need,$(FINAL_NETLIST),clock gating)
+	python3 scripts/check_clock_gating.py $(FINAL_NETLIST) --config $(CONFIG)
+
+# The GDS adds the pad cells' own metal once it exists
+own-topmetal2:
+	$(call own_need,$(FINAL_DEF),topmetal2)
+	python3 scripts/check_topmetal2.py $(FINAL_DEF) $(if $(wildcard $(FINAL_GDS)),--gds $(FINAL_GDS))
+
+own-spares:
+	$(call own_need,$(FINAL_DEF),spares)
+	python3 scripts/check_spares.py $(FINAL_DEF) --spares $(SPARE_LIST) --config $(CONFIG)
+
+own-clock-slew:
+	$(call own_need,$(FINAL_DEF),clock slew)
+	python3 scripts/check_clock_slew.py $(FINAL_DEF)
+
+own-reset-outputs:
+	$(call own_need,$(FINAL_NETLIST),reset)
+	python3 scripts/check_reset_outputs.py $(FINAL_NETLIST) --work $(OWN_DIR)/reset
+
+own-scan-flush:
+	$(call own_need,$(FINAL_NETLIST),scan)
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work $(OWN_DIR)/scan --threads $(OWN_THREADS)
+
+# Idle power from two sign-off power runs
+# Both configurations name build/flow/final.def, so FINAL_DEF does not move
+# them. The script reads each report, so a failed run stops it there.
+own-idle-power:
+	@mkdir -p $(OWN_DIR)
+	@echo "idle power: sign-off power run of the workload, log in $(OWN_DIR)/power_workload.log"
+	-@signoff run signoff/bwp_chip.toml --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_workload \
+	    > $(OWN_DIR)/power_workload.log 2>&1
+	@echo "idle power: sign-off power run of the idle gap, log in $(OWN_DIR)/power_idle.log"
+	-@signoff run signoff/bwp_chip_idle.toml --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_idle \
+	    > $(OWN_DIR)/power_idle.log 2>&1
+	python3 scripts/check_idle_power.py $(OWN_DIR)/power_workload/report.json $(OWN_DIR)/power_idle/report.json
