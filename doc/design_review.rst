@@ -37,19 +37,19 @@ each finding. Bench runs are runs of the top-level testbench
      - Serious
      - Release during pair 300: pair 304 is taken as a line start. Release mid-packet: a payload word decodes as a header. A short tail followed at once by a line reads a column record before its write-back.
      - After release, drop words until ``pix_lval`` and ``pix_tag`` have both been seen low. Forward a pending column-record write-back to a read of the same pair. The interface specification states what a short line does.
-     - Bench ``reset`` with three seeds (releases in lines and packets, clocks stopped at release, readback of reset values), bench ``config`` (case ``short``: short lines followed by a line after one idle word).
+     - Bench ``reset`` (releases in lines and packets, clocks stopped at release, readback of reset values), bench ``config`` (case ``short``: short lines followed by a line after one idle word), bench ``windows`` (case ``history``: short lines with an odd number of pairs).
    * - R4
      - The 64 labels run out above ``MAX_RUNS`` = 21.
      - Serious
      - At 32, the previous line's 32 labels and 32 new ones fill the store while 32 closing labels wait for their records to be sent.
      - 3 x ``MAX_RUNS`` must fit in 64 labels. Above 21 a closing record leaves the store at closure.
-     - Bench ``labels`` (case ``alternate``: phase-shifted one-window runs, ``UNTRACKED_RUNS`` read back as 0, every component reported).
+     - Bench ``labels`` (case ``alternate``: phase-shifted one-window runs, ``UNTRACKED_RUNS`` read back as 0, every component reported; case ``pressure``: many components closing line after line while the port keeps up).
    * - R5
      - Several labels can merge away in one cycle, and only one was queued.
      - Serious
      - Runs at 300 to 301, 304 to 305 and 308 to 309 under one run at 299 to 310 merge two labels in one cycle, and one is lost.
      - A 64-entry merged-into table written for every merged-away label in the cycle.
-     - Bench ``labels`` (case ``comb``: 102 combs of three teeth over a bar, ``FREE_LABELS`` read back as 64; case ``merges``).
+     - Bench ``labels`` (case ``comb``: 102 combs of three teeth over a bar, ``FREE_LABELS`` read back as 64; cases ``merges`` and ``relabel``).
    * - R6
      - Two runs can complete in a line's last cycle, and the line end has no block of free cycles.
      - Serious

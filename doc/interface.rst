@@ -493,7 +493,10 @@ zone packet before it still waits or is being sent, which only very short
 lines can cause, gets no zone packet, and the gap shows in the block numbers
 of the headers. Up to eight readbacks wait while the port is busy. A request
 that finds eight waiting is dropped and sets ``STATUS[1]``. A closed record
-waits in the labeler's store and keeps its label until it is sent. When the
+waits in the labeler's store and keeps its label until it is sent. The
+records of at most four closing lines can wait with their own line numbers.
+If the port falls further behind, records of later closing lines wait with
+the fourth line's number, and their headers are not specified. When the
 store has no free label for a new run, the run is counted in
 ``NO_LABEL_RUNS``, as above.
 

@@ -689,6 +689,116 @@ def case_alternate(max_runs):
     return stim, combine(expect, check_targets(targets, lines))
 
 
+def case_relabel(max_runs):
+    targets = {}
+    amount = amount_pattern
+
+    # Start new components ahead of a run that continues the line's first run
+    add_run(targets, 10, 300, 340, amount)
+    for left in (20, 50, 80):
+        add_run(targets, 11, left, left + 2, amount)
+    add_run(targets, 11, 320, 322, amount)
+
+    # Link the eleventh run to a young component that the twelfth merges away
+    for n in range(17, 21):
+        add_run(targets, n, 900, 910, amount)
+    for k in range(10):
+        add_run(targets, 20, 20 + 40 * k, 22 + 40 * k, amount)
+        add_run(targets, 21, 20 + 40 * k, 22 + 40 * k, amount)
+    add_run(targets, 20, 800, 810, amount)
+    add_run(targets, 21, 795, 800, amount)
+    add_run(targets, 21, 808, 902, amount)
+
+    # Link the second run to the older and then to the younger of two
+    # components that the third merges, so that one order needs a relabel
+    for first, older, younger in ((25, 200, 100), (33, 100, 200)):
+        for n in range(first, first + 4):
+            add_run(targets, n, older, older + 10, amount)
+        add_run(targets, first + 3, younger, younger + 10, amount)
+        for n in (first + 3, first + 4):
+            add_run(targets, n, 20, 22, amount)
+        add_run(targets, first + 4, 95, 100, amount)
+        add_run(targets, first + 4, 108, 202, amount)
+
+    lines = 40
+    stim, palette, field = exact_case(targets, lines)
+    run_lines(stim, palette, field, gap=8)
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_UNTRACKED_RUNS, model.REG_FREE_LABELS])
+    return stim, combine(limit_runs(12), check_targets(targets, lines))
+
+
+def case_pressure(max_runs):
+    phase_a = [8 + 9 * k for k in range(12)]
+    phase_b = [12 + 9 * k for k in range(12)]
+    bridges = {"pairs": [(8 + 18 * j, 17 + 18 * j) for j in range(6)],
+               "odd": [(17 + 18 * j, 26 + 18 * j) for j in range(5)],
+               "threes": [(8 + 27 * j, 26 + 27 * j) for j in range(4)]}
+    episodes = ["pairs", "odd", "threes", "odd", "pairs", "odd", "threes", "odd"]
+
+    def amount(column, line):
+        return 256 * (1 + (column + line) % 2)
+
+    # Close twelve components at a block end, twelve more after it, and
+    # start twelve that merge two lines later, so that three sets hold labels
+    targets = {}
+    for number, bridge in enumerate(episodes):
+        first = 8 * number + 14
+        for column in phase_a:
+            targets[(column, first)] = amount(column, first)
+            targets[(column, first + 2)] = amount(column, first + 2)
+            targets[(column, first + 3)] = amount(column, first + 3)
+        for column in phase_b:
+            targets[(column, first + 1)] = amount(column, first + 1)
+        for left, right in bridges[bridge]:
+            add_run(targets, first + 4, left, right, amount)
+            add_run(targets, first + 5, left, left + 1, amount)
+    lines = 8 * len(episodes) + 16
+    stim, palette, field = exact_case(targets, lines)
+
+    # Hold the closing records back with readbacks and the zone packet
+    for n in range(lines):
+        if n % 8 == 7:
+            stim.line(palette.pixels(field[n]), gap=1)
+            for _ in range(6):
+                stim.readback(model.REG_LINE_COUNT, gap=1)
+            stim.idle(6)
+        else:
+            stim.line(palette.pixels(field[n]), gap=8)
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_UNTRACKED_RUNS, model.REG_NO_LABEL_RUNS,
+                    model.REG_FREE_LABELS])
+    return stim, combine(limit_runs(12), check_targets(targets, lines))
+
+
+def case_history(max_runs):
+    rng = random.Random(5)
+    stim = Stim()
+    stim.reset()
+    stim.wait_ready()
+
+    # Load gains with bit 11 set in every even pixel, and W = T
+    entries = [(rng.randrange(300), rng.randrange(300),
+                0x0800 | rng.randrange(0x800), 0x0400 + rng.randrange(0x1000))
+               for _ in range(PAIRS)]
+    stim.cal(0, entries)
+    stim.log(0, [(256 * i, 256) for i in range(256)])
+    stim.reg(model.REG_FORM_K, [2000])
+
+    # End short lines on an even pair, each followed at once by the next line
+    lengths = {8: 1, 10: 3, 12: 101, 13: 33, 14: 257, 16: 5, 18: 255, 20: 333,
+               22: 7, 24: 509, 26: 511, 28: 9, 30: 123, 34: 13, 36: 77,
+               38: 201, 44: 99, 46: 11}
+    lines = 56
+    for n in range(lines):
+        pairs = lengths.get(n, PAIRS)
+        pixels = [rng.randrange(4096) for _ in range(2 * pairs)]
+        stim.line(pixels, gap=1 if pairs < PAIRS else 8)
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_LINE_CYCLES_MAX, model.REG_LINE_COUNT])
+    return stim, limit_runs(12)
+
+
 def case_formation(max_runs):
     base = 20000
     lines = 24
@@ -870,6 +980,13 @@ def case_config(max_runs):
     # Read back every address after the drain
     stim.idle(DRAIN)
     stim.readbacks(range(64))
+
+    # Tag the last pairs and those past the line's end, then read at once
+    row = palette.pixels(field[lines - 1])
+    stim.line(row + row[:16], gap=0, tagged=range(PAIRS - 2, PAIRS + 8))
+    stim.readback(model.REG_LINE_CYCLES)
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_LINE_COUNT])
     return stim, limit_runs(12)
 
 
@@ -954,6 +1071,9 @@ CASE_BUILDERS = {
     "reset": case_reset,
     "saturate": case_saturate,
     "stopclose": case_stopclose,
+    "relabel": case_relabel,
+    "pressure": case_pressure,
+    "history": case_history,
 }
 
 

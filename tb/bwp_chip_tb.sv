@@ -96,10 +96,10 @@ module bwp_chip_tb;
                 figure_run = 1'b1;
             end
             "labels": begin
-                case_list   = '{"merges", "comb", "alternate", "lineend", "stopclose"};
+                case_list   = '{"merges", "comb", "alternate", "lineend", "stopclose", "relabel", "pressure"};
                 idle_cycles = 4000;
             end
-            "windows": case_list = '{"formation", "squares", "saturate"};
+            "windows": case_list = '{"formation", "squares", "saturate", "history"};
             "config":  case_list = '{"config", "short"};
             "reset": begin
                 case_list    = '{"reset"};
