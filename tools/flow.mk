@@ -87,3 +87,13 @@ alarm-test:
 	    --top core_alarm_tb +period_ns=8.51 > $(ALARM_DIR)/sim.log 2>&1 || { tail -20 $(ALARM_DIR)/sim.log; exit 1; }
 	@grep -E '^FIGURE|^BENCH' $(ALARM_DIR)/sim.log
 	@! grep -q '^BENCH FAIL' $(ALARM_DIR)/sim.log && grep -q '^BENCH PASS' $(ALARM_DIR)/sim.log
+
+# Four-state simulation of a netlist bench that a check script prepared
+# The folder holds the bench's file list; the check reads the log.
+FOUR_STATE_DIR ?= build/own_checks/reset
+
+.PHONY: four-state-sim
+four-state-sim:
+	@echo "simulation: four-state run of $(FOUR_STATE_DIR)/files.f on $(SIM_TOOL), log in $(FOUR_STATE_DIR)/sim.log"
+	$(SIM_TOOL) sim -nospecify -f $(FOUR_STATE_DIR)/files.f --top reset_outputs_tb > $(FOUR_STATE_DIR)/sim.log 2>&1 \
+	    || { tail -20 $(FOUR_STATE_DIR)/sim.log; exit 1; }
