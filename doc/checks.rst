@@ -67,7 +67,7 @@ Checks
      - The SDC's limit
      - ``check_clock_slew.py``
    * - ``own-reset-outputs``
-     - Four-state simulation of the netlist in Icarus Verilog. ``rst_n`` is
+     - Four-state simulation of the netlist on the team simulator. ``rst_n`` is
        low for its minimum of 30 ns from the start, then the clocks run for
        1,200 ``clk`` cycles with ``test_mode`` low. ``out_valid``,
        ``out_clk``, ``alarm`` and ``scan_out`` are sampled at every falling
@@ -110,13 +110,12 @@ does not move.
 Simulation models
 -----------------
 
-Both simulations use the kit's cell, pad and SRAM models, from a copy made
-at run time in the build folder. The kit's cells read their inputs through
+The four-state run uses the kit's own cell, pad and SRAM models as
+libraries, with the timing checks off, and an empty model for the bond
+pads. The scan flush runs in Verilator on a copy of the kit's models made at
+run time in the build folder: the kit's cells read their inputs through
 delayed copies that only their timing checks drive, so the copy joins those
-to the pins and drops the specify blocks. Pad pins get their direction, and
-the bond pads an empty model. In the Icarus run, flip-flop and latch outputs
-take 10 ps, so that a flip-flop behind zero-delay clock buffers does not
-take its neighbour's new value.
+to the pins and drops the specify blocks, and pad pins get their direction.
 
 Status
 ------

@@ -52,9 +52,12 @@ own-clock-slew:
 	$(call own_need,$(FINAL_DEF),clock slew)
 	python3 scripts/check_clock_slew.py $(FINAL_DEF)
 
+# The simulation itself runs on the team simulator, through tools/
 own-reset-outputs:
 	$(call own_need,$(FINAL_NETLIST),reset)
-	python3 scripts/check_reset_outputs.py $(FINAL_NETLIST) --work $(OWN_DIR)/reset
+	python3 scripts/check_reset_outputs.py prepare $(FINAL_NETLIST) --work $(OWN_DIR)/reset
+	$(MAKE) --no-print-directory four-state-sim FOUR_STATE_DIR=$(OWN_DIR)/reset
+	python3 scripts/check_reset_outputs.py judge --work $(OWN_DIR)/reset
 
 own-scan-flush:
 	$(call own_need,$(FINAL_NETLIST),scan)

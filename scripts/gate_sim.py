@@ -6,10 +6,9 @@ import re
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
          "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
-SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[lh])")
 
 
-def cell_models(folder, q_delay_ns=None):
+def cell_models(folder):
     """Write run-time copies of the kit's cell models and list every model file."""
     # Join the delayed inputs to their pins
     # The kit's cells read their inputs through copies that only the timing
@@ -20,16 +19,6 @@ def cell_models(folder, q_delay_ns=None):
     text = re.sub(r"^\s*wire delayed_[^;]*;\n", "", text, flags=re.M)
     text = text.replace("delayed_", "")
 
-    # Delay flop and latch outputs
-    # Icarus otherwise lets a flop behind zero-delay clock buffers take its
-    # neighbour's new value.
-    if q_delay_ns is not None:
-        modules = re.split(r"(?=^module )", text, flags=re.M)
-        for index, module in enumerate(modules):
-            name = re.match(r"module (\w+)", module)
-            if name and SEQUENTIAL.match(name.group(1)):
-                modules[index] = re.sub(r"^(\s*)(buf|not)\s*\((Q|Q_N),", rf"\1\2 #({q_delay_ns}) (\3,", module, flags=re.M)
-        text = "".join(modules)
     cells = os.path.join(folder, "sg13g2_stdcell.v")
     with open(cells, "w") as file:
         file.write(text)
