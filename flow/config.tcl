@@ -187,3 +187,126 @@ set setup_margin 0.0
 
 # Share of each layer kept back for detailed routing in the overflow estimate
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Spare cells
+# Groups stand along the long edges of every macro, which puts them in the
+# strips and on both sides of each channel, and on a square grid over the
+# logic areas. Grid points within the merge distance of an edge group are
+# left out. Each group holds two of each gate and one flop, with their
+# inputs on tie-low cells of at most eight loads each. The flops get a clock
+# tree of their own in the tree stage, because a register without a clock
+# fails the constraint check.
+set spare_grid_limit 250.0
+set spare_reach 200.0
+set spare_reach_margin 10.0
+set spare_merge 125.0
+set spare_edge_offset 10.0
+set spare_row_margin 15.0
+set spare_gates {nand sg13g2_nand2_2 2 nor sg13g2_nor2_2 2 inv sg13g2_inv_2 2 buf sg13g2_buf_2 2}
+set spare_flop_master sg13g2_dfrbp_1
+set spare_tie_master sg13g2_tielo
+set spare_tie_loads 8
+set spare_sample_step 10.0
+
+# Clock trees and repair
+# From the tree on, every stage loads both corners and both modes, so that
+# repair meets setup at the slow corner and hold at the fast one, on the
+# shift paths too. Hold into the SRAMs needs about 0.1 ns in hand at sign-off,
+# so that margin holds for all ends. Setup reads worse on global routes than
+# on placement estimates, so the tree stage keeps some in hand.
+set shift_sdc_file [flow_env FLOW_SHIFT_SDC constraints/shift.sdc]
+set fast_libs [list \
+    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $pdk/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set scenes {func_slow func slow func_fast func fast shift_slow shift slow shift_fast shift fast}
+set cts_cluster_size 8
+set branch_buffer sg13g2_buf_4
+set out_branch_leaves 3
+set out_branch_pattern {^u_core\.u_out\.(out_clk|out_valid|out_data)}
+set out_branch_flops 18
+set test_clock_reach 400.0
+set spare_clock_gate u_core.u_clk_rst.u_out_gate.u_cell
+set spare_clock_buffer sg13g2_buf_4
+set cts_setup_margin 0.3
+set hold_margin 0.1
+
+# Read both corners' views
+proc read_corner_libraries {} {
+    global slow_libs fast_libs
+    foreach lib [concat $slow_libs $fast_libs] {
+        read_liberty $lib
+    }
+}
+
+# Read both modes, and name a scene for each mode and corner
+proc read_modes {} {
+    global sdc_file shift_sdc_file scenes slow_libs fast_libs
+    read_sdc -mode func $sdc_file
+    read_sdc -mode shift $shift_sdc_file
+    if {![info exists ::scenes_defined]} {
+        foreach {scene mode corner} $scenes {
+            define_scene $scene -mode $mode -liberty [set ${corner}_libs]
+        }
+        set ::scenes_defined 1
+    }
+}
+
+# Timing reports
+# Each report session loads one corner and one mode, as sign-off does, since
+# a forwarded clock's latency mixes corners in a session that holds several.
+# Routed wires are extracted from the DEF with the platform's rules, and
+# their capacitance is scaled for the corner as sign-off scales it.
+set extraction_rules $platform/IHP_rcx_patterns.rules
+array set corner_capacitance {slow 1.12 fast 0.88}
+set report_paths 20
+
+# Scale a nominal extraction for a corner
+proc scale_spef {nominal corner scaled} {
+    global corner_capacitance
+    set in [open $nominal]
+    set out [open $scaled w]
+    while {[gets $in line] >= 0} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $corner_capacitance($corner) PF"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+}
+
+# Routing
+# The rows take fill cells only, since the kit's decap cells break the
+# Metal1 spacing rule M1.b. Global routing stops the run on any overflow,
+# and on setup slack below the limit after its repair, so that no detailed
+# route starts on a layout that cannot close. Extracted wires read about
+# 0.1 ns worse in setup than the global routes, and hold into the SRAMs
+# loses up to 0.1 ns between them, so repair on the global routes keeps
+# margins for both. Repair on the extracted wires keeps a smaller one.
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_setup_margin 0.2
+set route_hold_margin 0.15
+set route_setup_limit -0.05
+set route_repair_rounds 3
+set finish_setup_margin 0.1
+
+# Hand-off views
+# Each corner's views come from a session that loads that corner alone, and
+# from an SDC without the board's driving cells, which the timing model
+# would otherwise fold into every input arc. The typical corner takes the
+# extraction rules unscaled.
+set corner_names(slow) slow_1p08V_125C
+set corner_names(typ) typ_1p20V_25C
+set corner_names(fast) fast_1p32V_m40C
+set typ_libs [list \
+    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $pdk/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach master $sram_masters {
+    lappend typ_libs $pdk/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set corner_capacitance(typ) 1.0
