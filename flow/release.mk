@@ -1,0 +1,119 @@
+# Tape-out: GDS with seal ring and fill, its DRC, picture and hand-off views
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+RELEASE_DIR ?= build/release
+RELEASE_THREADS ?= 8
+GDS_DEF ?= $(R)/final.def
+GDS_OUT ?= $(R)/final.gds
+GDS_PICTURE ?= runs/final.png
+VIEWS_DIR ?= build/views
+VIEWS_DEF ?= $(R)/final.def
+VIEWS_NETLIST ?= $(R)/final.v
+VIEWS_SPEF ?= $(R)/reports/final.spef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIZE := $(shell awk '$$1 == "set" && $$2 == "die_size" {print $$3}' $(CONFIG))
+GDS_NAME := $(notdir $(basename $(GDS_OUT)))
+SEALRING := $(RELEASE_DIR)/sealring.gds
+
+# Views and layouts of every placed master
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+            $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REFS)/sg13g2_io/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/gds/$(master).gds)
+
+# Seal ring over the whole die, from the kit's generator
+$(SEALRING): $(CONFIG)
+	@mkdir -p $(dir $@)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	    -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(abspath $@) \
+	    > $(RELEASE_DIR)/sealring.log 2>&1 || { tail -20 $(RELEASE_DIR)/sealring.log; exit 1; }
+
+# Merged, sealed and filled GDS
+$(GDS_OUT): $(GDS_DEF) flow/gds.py $(SEALRING)
+	@mkdir -p $(dir $@) $(RELEASE_DIR)/logs
+	@echo "gds: $(GDS_DEF) to $@, log in $(RELEASE_DIR)/logs/$(GDS_NAME).log"
+	@start=$$SECONDS; \
+	$(PYTHON_EXE) flow/gds.py stream --def $(GDS_DEF) --top bwp_chip \
+	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
+	    --sealring $(SEALRING) --threads $(RELEASE_THREADS) --output $@ \
+	    --report $(RELEASE_DIR)/$(GDS_NAME).density.rpt \
+	    2>&1 | tee $(RELEASE_DIR)/logs/$(GDS_NAME).log | grep -E '^gds:|%' \
+	    || { tail -20 $(RELEASE_DIR)/logs/$(GDS_NAME).log; rm -f $@; exit 1; }; \
+	echo "gds: took $$((SECONDS - start)) s, $$(du -m $@ | cut -f1) MB"
+
+.PHONY: gds
+gds: $(GDS_OUT)
+
+# The kit's DRC on the GDS
+# A quick look at the GDS alone, not the sign-off run. The extra rules take
+# over an hour at this size, so they stay off unless DRC_GDS_ARGS is cleared.
+DRC_GDS_ARGS ?= --disable_extra_rules
+DRC_GDS_DIR := $(RELEASE_DIR)/drc_$(GDS_NAME)
+
+.PHONY: drc-gds
+drc-gds: $(GDS_OUT)
+	@rm -rf $(DRC_GDS_DIR)
+	@mkdir -p $(DRC_GDS_DIR)
+	@echo "drc: the kit's deck on $(GDS_OUT), log in $(DRC_GDS_DIR)/run.log"
+	@start=$$SECONDS; \
+	$(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $(GDS_OUT)) --topcell=bwp_chip \
+	    --run_dir=$(abspath $(DRC_GDS_DIR)) --mp=$(RELEASE_THREADS) --density_thr=1 $(DRC_GDS_ARGS) \
+	    > $(DRC_GDS_DIR)/run.log 2>&1; \
+	echo "drc: took $$((SECONDS - start)) s"
+	@report=$$(ls $(DRC_GDS_DIR)/*.lyrdb | head -1); \
+	test -n "$$report" || { tail -20 $(DRC_GDS_DIR)/run.log; exit 1; }; \
+	$(PYTHON_EXE) flow/gds.py markers $$report --output $(DRC_GDS_DIR)/markers.txt
+	@grep -h 'Density %' $(DRC_GDS_DIR)/*density*.log | sed 's/.*) : //' | tee $(DRC_GDS_DIR)/density.txt
+
+# Layout picture of the GDS
+$(GDS_PICTURE): $(GDS_OUT) flow/gds.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/gds.py picture $(GDS_OUT) --lyp $(PLATFORM_DIR)/sg13g2.lyp --size 600 --output $@
+
+.PHONY: gds-picture
+gds-picture: $(GDS_PICTURE)
+
+# Hand-off views
+# Each corner runs in a session of its own. The SPEF is the nominal
+# extraction of the routed layout; clear VIEWS_SPEF for a layout that is
+# only placed.
+VIEW_CORNERS := slow typ fast
+VIEW_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SDC := $(RELEASE_DIR)/timing_model.sdc
+
+$(VIEW_SDC): $(FLOW_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+define corner_views
+$(VIEWS_DIR)/bwp_chip.$(2).lib: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEW_SDC) flow/views.tcl $(CONFIG)
+	@mkdir -p $(VIEWS_DIR) $(RELEASE_DIR)/logs
+	@echo "views: $(1) corner, log in $(RELEASE_DIR)/logs/views_$(1).log"
+	@VIEW_CORNER=$(1) VIEW_DEF=$(VIEWS_DEF) VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS_DIR) \
+	    $(PNR) -exit flow/views.tcl > $(RELEASE_DIR)/logs/views_$(1).log 2>&1 \
+	    || { tail -20 $(RELEASE_DIR)/logs/views_$(1).log; exit 1; }
+	@grep -E '^Wrote|^No extraction' $(RELEASE_DIR)/logs/views_$(1).log
+endef
+$(foreach index,1 2 3,$(eval $(call corner_views,$(word $(index),$(VIEW_CORNERS)),$(word $(index),$(VIEW_NAMES)))))
+
+$(VIEWS_DIR)/bwp_chip.lef: $(VIEWS_DIR)/bwp_chip.typ_1p20V_25C.lib
+
+$(VIEWS_DIR)/bwp_chip.v: $(VIEWS_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/bwp_chip.%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: views
+views: $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/bwp_chip.$(name).lib) $(VIEWS_DIR)/bwp_chip.lef \
+       $(VIEWS_DIR)/bwp_chip.v $(VIEWS_DIR)/bwp_chip.func.sdc $(VIEWS_DIR)/bwp_chip.shift.sdc
