@@ -25,13 +25,13 @@ each finding. Bench runs are runs of the top-level testbench
      - Serious
      - The last pair of a line completes a thin window at column 1,023 and lines stop: the calibration gate closes with the pair inside, and the alarm comes hours late. A packet frozen mid-way keeps ``out_valid`` high while ``out_clk`` runs.
      - Each enable is the OR of the previous unit's ``busy`` and the unit's own, and ``busy`` includes pending work (packet, queue, divider, alarm stretch, flush, unread records).
-     - Bench ``labels`` (cases ``lineend`` and ``stopclose`` with a stop of lines), ``core_alarm_tb`` (alarm after a thin window at column 1,023 and a stop), bench ``workload`` (zone packets with exact word counts). Idle power after the drain is not measured yet.
+     - Bench ``labels`` (cases ``lineend`` and ``stopclose`` with a stop of lines), ``core_alarm_tb`` (alarm after a thin window at column 1,023 and a stop), bench ``workload`` (zone packets with exact word counts), and the idle power check on the routed netlist (``make own-idle-power``: 8.2% of the workload's standard-cell power in run r04).
    * - R2
      - The output bus cannot meet setup and hold together when launched between rising edges of ``out_clk``.
      - Serious
      - Timing pairs a launch on the ``clk`` edge between ``out_clk`` rises with the coincident edge for hold, needing 1.05 ns at the fast corner where setup leaves 0.55 ns at the slow corner.
      - Launch on the edge that raises ``out_clk`` from flops on the divider's ungated branch, multicycle 2 and 1, with a bench assertion and delay cells for hold.
-     - The assertion in every bench run that ``out_valid`` and ``out_data`` change only after a rising edge of ``out_clk``. Sign-off timing of ``out_*`` at the slow and fast corners is not run yet.
+     - The assertion in every bench run that ``out_valid`` and ``out_data`` change only after a rising edge of ``out_clk``. Sign-off timing of ``out_*`` at the slow and fast corners, which passed in run r04.
    * - R3
      - A reset released in mid-line or mid-packet lets the tail in.
      - Serious
@@ -79,13 +79,13 @@ each finding. Bench runs are runs of the top-level testbench
      - Serious
      - 784.48 + 416.64 + 416.64 + 784.48 = 2,402 um in one row, wider than the core.
      - CAL, LOG0 and LOG1 in one row, CCL alone above the column-record block.
-     - The macro placement stage, ``scripts/check_plan.py`` (orientation, keep-outs) and the early sign-off run on the placed design, in CI.
+     - The macro placement stage, ``scripts/check_plan.py`` (orientation, keep-outs) in CI, and the sign-off ``macros`` check, which passed in run r04.
    * - R11
      - Spare cells could not reach the far side of macros at the core edge.
      - Serious
      - The south core edge under C0 lies 220 um plus halo from the channel, and the north edge over H0 191 um plus halo.
      - Cell strips of at least 20 um between macro rows and the core edge and between back-to-back rows, spare pitch at most 250 um.
-     - The strips are checked by ``scripts/check_plan.py``. The spare-distance script is not written yet, because spare cells come with the routed layout.
+     - The strips are checked by ``scripts/check_plan.py``, and ``make own-spares`` samples the whole routed core on a 10 um grid (186.7 um at worst in run r04).
    * - R12
      - Throughput of 512 cycles a line could not be seen at the ports.
      - Minor

@@ -3,8 +3,9 @@ Runs
 
 One row for each run of the layout flow that decided something. Slack is
 setup slack at the slow corner (1.08 V, 125 C) with 5% derate and 0.26 ns
-of setup uncertainty. Before the clock tree is built the clocks are ideal,
-so hold is not meaningful and is not given. Overflow is the trial global
+of setup uncertainty, and hold slack at the fast corner. Before the clock
+tree is built the clocks are ideal, so hold is not meaningful and is not
+given. From r04 on, slack is the sign-off command's, on its own extraction. Overflow is the trial global
 route's count of edges over the capacity kept for detailed routing. Cells
 are synthesized logic cells without buffers and ties. Area is the standard
 cells and macros over the core.
@@ -52,3 +53,13 @@ cells and macros over the core.
      - not run
      - 50%
      - 41,129
+   * - :doc:`r04_first_signoff`
+     - c6d15d8
+     - Routed, filled GDS, whole sign-off
+     - +0.350
+     - 0.00
+     - +0.149
+     - 3,874 edges at global route, none over full capacity
+     - 0 router; deck see record
+     - 51.3%
+     - 57,828 placed

@@ -37,8 +37,8 @@ mkdir -p build/checks
 
 step "model unit tests" python3 -m pytest -q model
 step "cases are current" make -s cases-current
-step "sign-off lock, design, bench and mutants" \
-    signoff_step build/checks/signoff_bench --only lock,design,bench,mutants
+step "sign-off lock, design, bench, coverage and mutants" \
+    signoff_step build/checks/signoff_bench --only lock,design,bench,coverage,mutants
 step "alarm latency from the FIFO read" make -s alarm-test
 step "flow through placement" make -s ci-flow
 step "equivalence of the placed netlist" make -s equiv
