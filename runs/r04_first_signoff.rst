@@ -85,6 +85,26 @@ Every check of the first run passed except for these:
    OPEN  mutants      1 of 2 items passed       23 of 30 caught, bar 26 (pending, tool row)
    OPEN  rtl          4 of 6 items passed       370 of 7367 registers' next states differ
 
+DRC ran the kit's main and extra rules with the density rules, in 4,647 s:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 7 items passed, 4647 s
+        fail rule/M2Fil.h: 6 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+        fail rule/M3Fil.h: 7 of the same rule on Metal3
+        fail rule/M4Fil.h: 4 of the same rule on Metal4
+        fail rule/M5Fil.h: 9 of the same rule on Metal5
+        note: not counted: 943 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_*)
+   SIGNOFF FAIL bwp_chip (not signed off)
+
+The whole-chip densities pass (Metal2 42%, Metal5 41%), but 800 um windows
+that lie mostly over the macro rows fall under 25% on Metal2 to Metal5,
+because no fill goes over a macro and the tiled fill between the macros
+does not make up for it. Denser fill in the channels and strips beside the
+macros, or wider gaps, is the fix. The verdict was FAIL only through the
+stale pending rows; with them removed the run is open on mutants, this
+DRC rule and the record.
+
 The failures under ``pending`` were rows written before the layout existed,
 so they are removed. The ``rtl`` comparison found no partner for 1,483
 registers, nearly all in the labeler's run tables and merged-into table,
