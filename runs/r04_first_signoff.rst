@@ -74,6 +74,46 @@ column-record loop, as at placement.
 Verdicts
 --------
 
+Verdict lines of run ``full1``, as printed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        9 of 9 items passed, 27 s
+   FAIL  structure    7 of 8 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 79 s
+   FAIL  antenna      1 of 2 items passed, 104 s
+   FAIL  crossings    10 of 12 items passed, 123 s
+   FAIL  placement    3 of 4 items passed, 134 s
+   FAIL  grid         11 of 12 items passed, 192 s
+   FAIL  parasitics   3 of 4 items passed, 219 s
+   FAIL  electrical   19 of 20 items passed, 222 s
+   FAIL  equiv        6 of 7 items passed, 223 s
+   FAIL  slack        39 of 40 items passed, 232 s
+   FAIL  corners      12 of 13 items passed, 234 s
+   FAIL  clocks       13 of 14 items passed, 316 s
+   FAIL  constrained  19 of 20 items passed, 316 s
+   FAIL  sdc          23 of 24 items passed, 316 s
+   FAIL  exceptions   3 of 4 items passed, 316 s
+   FAIL  gatesim      10 of 11 items passed, 600 s
+   FAIL  macros       19 of 20 items passed, 625 s
+   FAIL  power        4 of 5 items passed, 631 s
+   FAIL  routing      6 of 7 items passed, 653 s
+   FAIL  ir           2 of 3 items passed, 772 s
+   OPEN  mutants      1 of 2 items passed, 851 s
+   OPEN  rtl          4 of 6 items passed, 1125 s
+   FAIL  lvs          27 of 28 items passed, 2237 s
+   OPEN  drc          3 of 7 items passed, 4647 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bwp_chip (not signed off): 6 passed; failed: gatesim, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; open: mutants, rtl, drc, record; not applicable: frozen, rebuilt, levels, faults
+
 Every check of the first run passed except for these:
 
 .. code-block:: text
