@@ -153,7 +153,13 @@ whose names differ between the RTL reader and the netlist (for example
 run flags of the labeler and its record store's address read as different.
 The equivalence checker proves the routed netlist equal to the RTL and every
 bench run passes on the routed netlist, so the labeler is listed under
-``[[retimed]]`` and its registers rest on the random runs.
+``[[retimed]]`` and its registers rest on the random runs. With that entry
+the check passes on the same layout (``--only rtl``, run ``rtl2``, 430 s):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 430 s
+        note: not a full proof: 248 of 29533 compare points rest on 20000 random cycles
 
 Own checks
 ----------

@@ -72,9 +72,10 @@ review or a failing test, named in its commit.
 - The labeler needs line ends at least 64 core cycles apart, as the
   interface specification states, so dense very short lines are not
   specified.
-- The sign-off `rtl` comparison cannot pair the labeler's registers, so the
-  labeler is listed under `[[retimed]]`; the equivalence checker proves the
-  routed netlist equal to the RTL.
+- The sign-off `rtl` comparison cannot pair the labeler's registers by
+  name, so the labeler is listed under `[[retimed]]`; the equivalence
+  checker proves the routed netlist equal to the RTL, and `rtl` then passes
+  (run rtl2 on the r04 layout, commit 340d051).
 
 `signoff/pending` lists every sign-off item that does not pass yet, with
 its reason.
