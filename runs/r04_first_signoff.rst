@@ -176,3 +176,14 @@ Own checks
    idle power: workload: 107.486 mW in all, macros 49.731, pads 4.597, standard cells 53.157 mW over 168790 ns
    idle power: idle: 8.583 mW in all, macros 0.004, pads 4.212, standard cells 4.367 mW over 30010 ns
    idle power: passed, idle standard-cell power is 8.2% of the workload's, at most 15%
+
+Recorded figures
+----------------
+
+The main figures were recorded into ``runs/signoff.csv`` from the same
+layout by ``signoff run --record --only slack,clocks,placement,routing,power,ir``
+(run ``record1``), in which those six checks passed:
+
+.. code-block:: text
+
+   figures: die_area_um2=8.5264e+06 core_area_um2=4.9587e+06 cell_area_um2=1.0412e+06 wire_length_um=5.1386e+06 power_mw=107.49 period_ns=8.51 setup_slack_ns=0.35029 hold_slack_ns=0.14876

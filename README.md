@@ -18,8 +18,7 @@ column-record macros at the bottom left and the power mesh over the core.
 
 **State: routed, filled and sealed; not signed off.** The whole sign-off run
 passes every check except the mutant bar (open with a tool row), the
-kit's local fill-density rule in 26 windows over the macro rows, and the
-figures that are not recorded yet.
+kit's local fill-density rule in 26 windows over the macro rows.
 
 ## RTL freeze
 
@@ -62,9 +61,10 @@ review or a failing test, named in its commit.
   must be denser, or the macro gaps wider.
 - Timing after fill: sign-off reads the routed database, whose extraction
   does not see the metal fill that the GDS adds.
-- The figures are not recorded in `runs/signoff.csv` yet, and `make signoff`
-  has not yet run end to end from a clean checkout; run r04 ran the same
-  scripts stage by stage in the working tree.
+- `make signoff` has not yet run end to end from a clean checkout; run r04
+  ran the same committed scripts stage by stage in the working tree. Its
+  main figures are recorded in `runs/signoff.csv` (run record1, with
+  `--record --only` the layout and timing checks).
 - The placer's arrangement of the logic differs from the plan's drawing
   (labeler and window logic swapped, the column update between the
   column-record rows rather than in their channel). See run r02. Widening the
