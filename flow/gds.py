@@ -114,7 +114,7 @@ MACRO_PREFIXES = ("RM_IHPSG13",)
 NOFILL_LAYERS = [(1, 23), (5, 23), (8, 23), (10, 23), (30, 23), (50, 23), (67, 23),
                  (126, 23), (134, 23), (26, 0), (160, 0)]
 
-# Layout shared with the fill workers
+# Layout that the fill workers inherit
 LAYOUT = None
 TOP = None
 REGIONS = {}

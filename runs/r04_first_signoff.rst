@@ -140,8 +140,12 @@ DRC ran the kit's main and extra rules with the density rules, in 4,647 s:
 The whole-chip densities pass (Metal2 42%, Metal5 41%), but 800 um windows
 that lie mostly over the macro rows fall under 25% on Metal2 to Metal5,
 because no fill goes over a macro and the tiled fill between the macros
-does not make up for it. Denser fill in the channels and strips beside the
-macros, or wider gaps, is the fix. The verdict was FAIL only through the
+did not make up for it. That GDS was streamed at 21:41, before the tiled
+fill was made denser (1 um bars between routes at the kit's 0.42 um
+keep-out, and fill over the I/O cells). The GDS of the committed fill has
+Metal3 to Metal5 at 51% over the chip, against 41% to 44% before, and the
+kit's deck with its main and density rules finds no window under 25% on it
+(``make drc-gds``, 45 minutes). Sign-off's DRC has not run on it yet. The verdict was FAIL only through the
 stale pending rows; with them removed the run is open on mutants, this
 DRC rule and the record.
 

@@ -46,7 +46,7 @@ review or a failing test, named in its commit.
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | Passed | r04 own checks |
 | Spare cells | No core point farther than 200 um from a group | 186.7 um, 108 groups | r04 own checks |
 | Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, 256-bit flush clean in each | r04 own checks |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in, LVS clean; DRC clean but for 26 local fill-density windows (M2Fil.h to M5Fil.h) over the macro rows; timing is read on the routed database, not yet with the metal fill's capacitance | r04 sign-off, c6d15d8 |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in, LVS clean; DRC clean in full1 but for 26 local fill-density windows (M2Fil.h to M5Fil.h) over the macro rows, on a GDS made before the denser fill; timing is read on the routed database, not yet with the metal fill's capacitance | r04 sign-off, c6d15d8 |
 | Testbench | Every run passes, 90% line and branch coverage | 5 runs pass on RTL and both netlists; coverage passes | r04 sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | 77% (23 of 30) and 95% (19 of 20) | r04 sign-off |
 
@@ -56,9 +56,11 @@ review or a failing test, named in its commit.
   the sign-off command sets aside or proves by its own rules but did not
   decide at this size, and three cannot be seen at the pins. The pending row
   gives each.
-- DRC: 26 windows of 800 um over the macro rows have less than 25% Metal2
-  to Metal5 coverage (rules M2Fil.h to M5Fil.h). The fill beside the macros
-  must be denser, or the macro gaps wider.
+- DRC: in run full1, 26 windows of 800 um over the macro rows had less than
+  25% Metal2 to Metal5 coverage (rules M2Fil.h to M5Fil.h). That GDS was
+  streamed before the tiled fill was made denser; the committed fill passes
+  those rules in the kit's deck (main and density rules), but sign-off's DRC
+  has not run on it yet.
 - Timing after fill: sign-off reads the routed database, whose extraction
   does not see the metal fill that the GDS adds.
 - `make signoff` has not yet run end to end from a clean checkout; run r04
