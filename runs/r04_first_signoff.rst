@@ -14,7 +14,7 @@ Layout
    Global route (first): setup -1.446 ns, TNS -11.475 ns, hold 0.007 ns
    Global route (round 2): setup 0.151 ns, TNS 0.000 ns, hold 0.150 ns
    Detailed route: 0 router violations
-   Final: 0 router violations, 0 antenna violations, 57828 cells of 1042645 um2 without fill, 51.3% of the core with the macros
+   Final: 0 router violations, 0 antenna violations, 57045 cells of 1041226 um2 without fill, 51.3% of the core with the macros
    Spare map: 1188 cells in build/flow/spares.tsv
 
 The first global route lost 1.45 ns of setup to detours around the macro

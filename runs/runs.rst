@@ -62,4 +62,4 @@ cells and macros over the core.
      - 3,874 edges at global route, none over full capacity
      - 0 router; deck see record
      - 51.3%
-     - 57,828 placed
+     - 57,045 placed

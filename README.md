@@ -37,7 +37,7 @@ review or a failing test, named in its commit.
 | Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r04 sign-off bench, c6d15d8 |
 | Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test`, c6d15d8 |
 | Labeler merge | One cycle | One cycle, by design | |
-| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 41,129 synthesized logic cells at `MAX_RUNS` = 12; 57,828 placed cells without fill | r03, r04 |
+| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 41,129 synthesized logic cells at `MAX_RUNS` = 12; 57,045 placed cells without fill | r03, r04 |
 | Clock gating | At least 90% of flops behind gates | 93.7% of 8,782 | r04 own checks, c6d15d8 |
 | Idle power | At most 15% of the workload's standard-cell power | 8.2% (4.37 mW against 53.16 mW) | r04 own checks, c6d15d8 |
 | Die | Square, 78 pads, core utilization 52% | 2.92 mm die, 2.227 mm core, 51.3% | r04, c6d15d8 |
