@@ -40,6 +40,17 @@ foreach master $sram_masters {
     lappend sram_lefs $pdk/sg13g2_sram/lef/$master.lef
 }
 
+# Read the technology, cell, pad, bond pad and memory views
+proc read_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::io_lef
+    read_lef $::bondpad_lef
+    foreach lef $::sram_lefs {
+        read_lef $lef
+    }
+}
+
 set slow_libs [list \
     $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]

@@ -7,13 +7,7 @@ source [file join [file dirname [info script]] config.tcl]
 # each port's net, about 2 pF, which sign-off's extraction leaves out.
 set def_file [flow_env FLOW_DEF $results/final.def]
 set spef [flow_env FLOW_SPEF $results/reports/final.spef]
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $io_lef
-read_lef $bondpad_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_views
 read_def $def_file
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules

@@ -4,13 +4,7 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
 # Read the netlist
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $io_lef
-read_lef $bondpad_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_views
 foreach lib $slow_libs {
     read_liberty $lib
 }

@@ -7,13 +7,7 @@ set def_file [flow_env FLOW_DEF $results/5_place.def]
 set picture [flow_env FLOW_PICTURE $results/5_place.png]
 set resolution [flow_env FLOW_PICTURE_RESOLUTION 5.0]
 set area [flow_env FLOW_PICTURE_AREA ""]
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $io_lef
-read_lef $bondpad_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_views
 read_def $def_file
 
 # Draw macros, pads and the cell density

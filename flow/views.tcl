@@ -11,13 +11,7 @@ set name $corner_names($corner)
 file mkdir $folder
 
 # Read the layout with this corner's libraries alone
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $io_lef
-read_lef $bondpad_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_views
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }

@@ -6,13 +6,7 @@ source flow/config.tcl
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $io_lef
-read_lef $bondpad_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
+read_views
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
