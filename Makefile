@@ -119,12 +119,13 @@ check:
 -include scripts/checks.mk
 
 # Whole sign-off from a clean checkout: every stage, the GDS and views, the
-# sign-off command in both modes at every corner, then the project's checks
+# timing with the GDS's metal fill, the sign-off command in both modes at
+# every corner, then the project's checks
 SIGNOFF_OUT ?= build/signoff/bwp_chip
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: backend gds views
+signoff: backend gds views timing-fill
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "sign-off: whole run, log in $(SIGNOFF_OUT).log"
 	@signoff run signoff/bwp_chip.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \

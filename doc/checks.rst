@@ -66,6 +66,13 @@ Checks
        ``set_max_transition -clock_path``
      - The SDC's limit
      - ``check_clock_slew.py``
+   * - ``own-fill-timing``
+     - Worst setup and hold slack in ``func`` and ``shift`` at the slow and
+       fast corners, on an extraction that holds the GDS's metal fill as
+       grounded wires (``make timing-fill``), beside the same reports
+       without fill
+     - No negative slack
+     - ``check_fill_timing.py``
    * - ``own-reset-outputs``
      - Four-state simulation of the netlist on the team simulator. ``rst_n`` is
        low for its minimum of 30 ns from the start, then the clocks run for
@@ -106,6 +113,18 @@ compares the two reports. It fails when the two configurations differ in
 anything but ``[power]``, so a change to the chip's configuration is copied
 to the idle one. Both name ``build/flow/final.def``, which ``FINAL_DEF``
 does not move.
+
+Timing after fill
+-----------------
+
+The metal fill is drawn into the GDS after the last database, so neither
+the flow's extraction nor the sign-off command's sees it. ``make
+timing-fill`` writes the GDS's fill boxes on Metal1 to TopMetal2 to a list,
+reads them into the routed layout as the wires of one grounded special net,
+and extracts again with the same rules. The flow's timing reports then run
+on that extraction as stage ``final_fill``, and ``own-fill-timing`` compares
+them with stage ``final``. Grounded fill takes more capacitance than the
+floating fill of the chip, so the reports bound the effect from above.
 
 Simulation models
 -----------------

@@ -44,8 +44,8 @@ $(R)/reports/%.spef: $(R)/%.def flow/extract.tcl $(CONFIG)
 	@FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) -no_init -exit flow/extract.tcl \
 	    > $(R)/logs/extract_$*.log 2>&1 || { tail -20 $(R)/logs/extract_$*.log; exit 1; }
 
-# Repair on the routed wires, fill and the final views
-$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route.spef $(CONFIG) flow/route.tcl FORCE
+# Repair on the routed wires with the metal fill, filler cells and the final views
+$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl FORCE
 	$(inputs_hash)
 $(R)/final.odb: export FLOW_ROUTE_STEP := finish
 $(R)/final.odb: $(R)/final.inputs
@@ -61,22 +61,25 @@ route-global: $(R)/7_1_grt.odb
 route: $(R)/final.odb
 
 # Timing of one stage at one corner in one mode
+# final_fill times the final database on the extraction with the metal fill.
+report_db = $(if $(filter final_fill,$(1)),final,$(1))
 define timing_report
-$(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(1).odb flow/report.tcl $(CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-    $(if $(filter final,$(1)),$(R)/reports/final.spef)
+$(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(call report_db,$(1)).odb flow/report.tcl $(CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+    $(if $(filter final final_fill,$(1)),$(R)/reports/$(1).spef)
 	@mkdir -p $(R)/reports $(R)/logs
 	@echo "timing: $(1) at the $(2) corner in $(3), log in $(R)/logs/report_$(1)_$(2)_$(3).log"
-	@FLOW_REPORT_STAGE=$(1) FLOW_REPORT_CORNER=$(2) FLOW_REPORT_MODE=$(3) \
+	@FLOW_REPORT_STAGE=$(1) FLOW_REPORT_DB=$(call report_db,$(1)) FLOW_REPORT_CORNER=$(2) FLOW_REPORT_MODE=$(3) \
 	    $(PNR) -exit flow/report.tcl > $(R)/logs/report_$(1)_$(2)_$(3).log 2>&1 \
 	    || { tail -20 $(R)/logs/report_$(1)_$(2)_$(3).log; exit 1; }
 	@sed -n '3,4p' $$@
 endef
-$(foreach stage,6_cts final,$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
+$(foreach stage,6_cts final final_fill,$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
     $(eval $(call timing_report,$(stage),$(corner),$(mode))))))
 
-.PHONY: timing-cts timing-final
+.PHONY: timing-cts timing-final timing-fill
 timing-cts: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/6_cts_$(corner)_$(mode).rpt))
 timing-final: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/final_$(corner)_$(mode).rpt))
+timing-fill: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/final_fill_$(corner)_$(mode).rpt))
 
 # Routed layout picture
 $(ROUTE_PICTURE): $(R)/final.def flow/picture.tcl

@@ -435,6 +435,43 @@ def collect_counts(category, counts):
         collect_counts(sub, counts)
 
 
+# Write the metal fill of a GDS as boxes, for extraction with the fill
+# Each line holds a layer's name and a box's corners in database units.
+# The fill is what the stream adds on datatype 22 of each metal layer.
+FILL_METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+               "TopMetal1": 126, "TopMetal2": 134}
+
+
+def fill_shapes(args):
+    layout = db.Layout()
+    layout.read(args.gds)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise SystemExit(f"gds: {len(tops)} top cells in {args.gds}")
+    top = tops[0]
+    if layout.dbu != 1 / UM:
+        raise SystemExit(f"gds: database unit {layout.dbu} um, not {1 / UM}")
+    counts = {}
+    with open(args.output, "w") as out:
+        for name, layer in FILL_METALS.items():
+            index = layout.find_layer(layer, 22)
+            count = 0
+            if index is not None:
+                shapes = top.begin_shapes_rec(index)
+                while not shapes.at_end():
+                    shape = shapes.shape()
+                    if not shape.is_box():
+                        raise SystemExit(f"gds: fill shape on {name} is not a box: {shape}")
+                    found = shape.box.transformed(shapes.trans())
+                    out.write(f"{name} {found.left} {found.bottom} {found.right} {found.top}\n")
+                    count += 1
+                    shapes.next()
+            counts[name] = count
+            log(f"fill {name}: {count} boxes")
+    if not any(counts.values()):
+        raise SystemExit(f"gds: no metal fill in {args.gds}")
+
+
 # Draw the GDS into a PNG
 def picture(args):
     view = lay.LayoutView()
@@ -475,6 +512,10 @@ def main():
     command.add_argument("lyrdb")
     command.add_argument("--output")
 
+    command = commands.add_parser("fill-shapes")
+    command.add_argument("gds")
+    command.add_argument("--output", required=True)
+
     command = commands.add_parser("picture")
     command.add_argument("gds")
     command.add_argument("--lyp")
@@ -482,7 +523,7 @@ def main():
     command.add_argument("--output", required=True)
 
     args = parser.parse_args()
-    {"stream": stream, "markers": markers, "picture": picture}[args.command](args)
+    {"stream": stream, "markers": markers, "fill-shapes": fill_shapes, "picture": picture}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -35,22 +35,49 @@ $(SEALRING): $(CONFIG)
 	    -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$(abspath $@) \
 	    > $(RELEASE_DIR)/sealring.log 2>&1 || { tail -20 $(RELEASE_DIR)/sealring.log; exit 1; }
 
-# Merged, sealed and filled GDS
-$(GDS_OUT): $(GDS_DEF) flow/gds.py $(SEALRING)
-	@mkdir -p $(dir $@) $(RELEASE_DIR)/logs
-	@echo "gds: $(GDS_DEF) to $@, log in $(RELEASE_DIR)/logs/$(GDS_NAME).log"
+# Merged, sealed and filled GDS of a DEF
+define stream_gds
+	@mkdir -p $(dir $(2)) $(RELEASE_DIR)/logs
+	@echo "gds: $(1) to $(2), log in $(RELEASE_DIR)/logs/$(notdir $(basename $(2))).log"
 	@start=$$SECONDS; \
-	$(PYTHON_EXE) flow/gds.py stream --def $(GDS_DEF) --top bwp_chip \
+	$(PYTHON_EXE) flow/gds.py stream --def $(1) --top bwp_chip \
 	    --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
-	    --sealring $(SEALRING) --threads $(RELEASE_THREADS) --output $@ \
-	    --report $(RELEASE_DIR)/$(GDS_NAME).density.rpt \
-	    2>&1 | tee $(RELEASE_DIR)/logs/$(GDS_NAME).log | grep -E '^gds:|%' \
-	    || { tail -20 $(RELEASE_DIR)/logs/$(GDS_NAME).log; rm -f $@; exit 1; }; \
-	echo "gds: took $$((SECONDS - start)) s, $$(du -m $@ | cut -f1) MB"
+	    --sealring $(SEALRING) --threads $(RELEASE_THREADS) --output $(2) \
+	    --report $(RELEASE_DIR)/$(notdir $(basename $(2))).density.rpt \
+	    2>&1 | tee $(RELEASE_DIR)/logs/$(notdir $(basename $(2))).log | grep -E '^gds:|%' \
+	    || { tail -20 $(RELEASE_DIR)/logs/$(notdir $(basename $(2))).log; rm -f $(2); exit 1; }; \
+	echo "gds: took $$((SECONDS - start)) s, $$(du -m $(2) | cut -f1) MB"
+endef
+
+$(GDS_OUT): $(GDS_DEF) flow/gds.py $(SEALRING)
+	$(call stream_gds,$(GDS_DEF),$@)
 
 .PHONY: gds
 gds: $(GDS_OUT)
+
+# Extraction with the metal fill
+# The fill is drawn into the GDS alone. Its boxes are read back into the
+# routed layout as grounded wires and extracted with them, once on the
+# detailed route, whose repair then sees the fill, and once on the final
+# layout, whose timing reports (stage final_fill) check the result.
+$(R)/7_route.gds: $(R)/7_route.def flow/gds.py $(SEALRING)
+	$(call stream_gds,$<,$@)
+
+.SECONDARY: $(R)/7_route_fill_shapes.txt
+
+$(R)/%_fill_shapes.txt: $(R)/%.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py fill-shapes $< --output $@
+
+$(R)/final_fill_shapes.txt: $(GDS_OUT) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py fill-shapes $< --output $@
+
+$(R)/reports/%_fill.spef: $(R)/%.def $(R)/%_fill_shapes.txt flow/fill_extract.tcl $(CONFIG)
+	@mkdir -p $(R)/reports $(R)/logs
+	@echo "extraction with fill: $<, log in $(R)/logs/extract_$*_fill.log"
+	@FLOW_DEF=$< FLOW_FILL_SHAPES=$(R)/$*_fill_shapes.txt FLOW_SPEF=$@ $(OPENROAD) -no_init -exit flow/fill_extract.tcl \
+	    > $(R)/logs/extract_$*_fill.log 2>&1 || { tail -20 $(R)/logs/extract_$*_fill.log; exit 1; }
+	@grep -E '^Fill ' $(R)/logs/extract_$*_fill.log | tr '\n' ' '; echo
 
 # The kit's DRC on the GDS
 # A look at the GDS alone, not the sign-off run: the main rules and the

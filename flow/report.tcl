@@ -6,6 +6,8 @@ set_thread_count $threads
 set stage [flow_env FLOW_REPORT_STAGE 6_cts]
 set corner [flow_env FLOW_REPORT_CORNER slow]
 set mode [flow_env FLOW_REPORT_MODE func]
+# A stage may take its database from another, as final_fill does from final
+set database [flow_env FLOW_REPORT_DB $stage]
 set name ${stage}_${corner}_$mode
 set folder $results/reports
 file mkdir $folder
@@ -14,7 +16,7 @@ file mkdir $folder
 foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
-read_db $results/$stage.odb
+read_db $results/$database.odb
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
 source $rc_file
@@ -25,6 +27,9 @@ set block [ord::get_db_block]
 # extraction of its DEF, with the capacitance scaled for the corner.
 if {[design_is_routed]} {
     set spef $folder/${stage}_$corner.spef
+    if {![file exists $folder/$stage.spef]} {
+        error "report: no extraction $folder/$stage.spef for the routed stage $stage"
+    }
     scale_spef $folder/$stage.spef $corner $spef
     read_spef $spef
 } else {

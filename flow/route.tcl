@@ -108,12 +108,14 @@ if {$step eq "detailed"} {
 }
 
 if {$step eq "finish"} {
-    # Time the routed wires as sign-off extracts them
+    # Time the routed wires with the GDS's metal fill
+    # The fill is extracted as grounded wires, which bounds its load from
+    # above, so the repair below also holds once the fill is drawn.
     foreach corner {slow fast} {
-        scale_spef $results/reports/7_route.spef $corner $results/reports/7_route_$corner.spef
+        scale_spef $results/reports/7_route_fill.spef $corner $results/reports/7_route_fill_$corner.spef
     }
     foreach {scene mode corner} $scenes {
-        read_spef -corner $scene $results/reports/7_route_$corner.spef
+        read_spef -corner $scene $results/reports/7_route_fill_$corner.spef
     }
     puts [format "Routed: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 

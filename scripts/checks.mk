@@ -7,8 +7,10 @@ SPARE_LIST ?= build/flow/spares.tsv
 OWN_DIR ?= build/own_checks
 OWN_THREADS ?= 4
 
+FINAL_REPORTS ?= build/flow/reports
+
 OWN_CHECKS := own-plan own-utilization own-clock-gating own-topmetal2 own-spares own-clock-slew \
-              own-reset-outputs own-scan-flush own-idle-power
+              own-fill-timing own-reset-outputs own-scan-flush own-idle-power
 
 # Stop with a clear message when a layout file is missing
 define own_need
@@ -51,6 +53,10 @@ own-spares:
 own-clock-slew:
 	$(call own_need,$(FINAL_DEF),clock slew)
 	python3 scripts/check_clock_slew.py $(FINAL_DEF)
+
+# The reports come from make timing-final timing-fill
+own-fill-timing:
+	python3 scripts/check_fill_timing.py $(FINAL_REPORTS)
 
 # The simulation itself runs on the team simulator, through tools/
 own-reset-outputs:
