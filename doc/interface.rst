@@ -537,7 +537,8 @@ The pixel FIFO holds 16 words. A word that finds it full is dropped and sets
 Scan test
 ---------
 
-With ``test_mode`` high, ``clk`` clocks every flip-flop, the reset
-synchronizers are bypassed, and ``scan_en`` high shifts the four chains from
-``scan_in`` to ``scan_out`` at up to 25 MHz. Functional behaviour is specified
-only with ``test_mode`` low.
+With ``test_mode`` high, ``clk`` takes the place of ``pix_clk`` in the pixel
+domain and the reset synchronizers are bypassed. ``scan_en`` high then opens
+every clock gate, so that ``clk`` clocks every flip-flop, and shifts the four
+chains from ``scan_in`` to ``scan_out`` at up to 25 MHz. Functional behaviour
+is specified only with ``test_mode`` low.
