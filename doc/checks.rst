@@ -126,6 +126,17 @@ on that extraction as stage ``final_fill``, and ``own-fill-timing`` compares
 them with stage ``final``. Grounded fill takes more capacitance than the
 floating fill of the chip, so the reports bound the effect from above.
 
+The last repair of the layout flow sees the fill the same way: the detailed
+route is streamed to a filled GDS of its own, and the repair on the routed
+wires reads that GDS's fill in its extraction. The few cells that the repair
+changes move the final fill only slightly, and the final check reads the
+fill of the final GDS.
+
+The check was first run on the layout of run r04, whose repair did not see
+the fill. It failed there: ``func`` setup at the slow corner fell from
++0.116 to -0.296 ns, on a column-update path whose ``and4_2`` drives a net
+that the fill took from 0.41 to 0.52 pF.
+
 Simulation models
 -----------------
 
