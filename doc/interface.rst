@@ -531,6 +531,13 @@ core domain is in reset, ``out_clk`` is low, ``out_valid`` and ``out_data`` are
 low, and ``alarm`` is low. The output port sends no word until the core has
 left reset.
 
+If ``pix_clk`` is stopped while ``rst_n`` rises and starts only after the
+core has reported ready, as when the AFE starts it after the chip has left
+reset, the pixel port drops the words sampled on the first four rising edges
+of ``pix_clk``. It opens at the first idle word sampled on the fourth edge or
+later and takes words from the next edge on, so the earliest word taken is
+the one sampled on the fifth edge.
+
 The pixel FIFO holds 16 words. A word that finds it full is dropped and sets
 ``STATUS[0]``. That happens only when ``clk`` is slower than ``pix_clk``.
 

@@ -55,6 +55,7 @@ module bwp_chip_tb;
     string   case_list [$];
     int      seed          = 1;
     int      sweep_resets  = 0;
+    int      late_starts   = 0;
     int      idle_cycles   = 0;
     bit      figure_run    = 1'b0;
     real     clk_period    = 8.51;
@@ -104,6 +105,7 @@ module bwp_chip_tb;
             "reset": begin
                 case_list    = '{"reset"};
                 sweep_resets = 24;
+                late_starts  = 4;
             end
             default: begin
                 $display("ERROR unknown test %s", test_name);
@@ -116,6 +118,7 @@ module bwp_chip_tb;
             case_list = '{case_override};
         void'($value$plusargs("idle_cycles=%d", idle_cycles));
         void'($value$plusargs("sweep_resets=%d", sweep_resets));
+        void'($value$plusargs("late_starts=%d", late_starts));
 
         $display("bench: test %s, seed %0d, clk period %0.3f ns, pix_clk period %0.1f ns",
                  test_name, seed, clk_period, PIX_PERIOD);
@@ -841,6 +844,35 @@ module bwp_chip_tb;
         in_prologue = 1'b0;
     endtask
 
+    // Reset with pix_clk stopped until the core is surely ready, then a
+    // READBACK header on edge 1 to 4 of the started clock, which the port
+    // must drop, and another on the edge after the first idle word from
+    // edge 4 on, which it must answer.
+    task automatic late_pix_start(input int position);
+        realtime restart_ns;
+        int      opening;
+
+        restart_ns = 600.0 * clk_period;
+        opening    = (position < 4) ? 4 : position + 1;
+        $display("bench: late pix_clk start %0d: restart after %0.0f ns, header on edge %0d to be dropped, on edge %0d to be answered",
+                 position, restart_ns, position, opening + 1);
+
+        // Stop pix_clk through the pulse
+        reset_pulse(1, 1.0, 30.0, restart_ns);
+
+        // Send both headers from the first edge on
+        for (int edge_number = 1; edge_number <= opening + 1; edge_number++) begin
+            if (edge_number == position)
+                pix_cycle(1'b0, 1'b1, 24'h400001);
+            else if (edge_number == opening + 1)
+                send_readback('h00, 24'h0);
+            else
+                pix_cycle(1'b0, 1'b0, 24'h0);
+        end
+        wait_prologue_readbacks(20000.0);
+        pix_idle(200);
+    endtask
+
     // Case files
 
     task automatic load_case(input string name, output bit loaded);
@@ -1063,7 +1095,7 @@ module bwp_chip_tb;
         alarm_bound = 4.0 * PIX_PERIOD + 28.0 * clk_period;
         for (int r = 0; r < RECORD_MAX; r++)
             record_taken[r] = 1'b0;
-        watchdog_ns = 2.0e5 + sweep_resets * 4.0e4;
+        watchdog_ns = 2.0e5 + sweep_resets * 4.0e4 + late_starts * 2.0e4;
 
         #(20.0);
         @(posedge pix_clk);
@@ -1072,6 +1104,11 @@ module bwp_chip_tb;
         for (int step = 1; step <= sweep_resets; step++) begin
             in_prologue = 1'b1;
             prologue_step(step);
+            in_prologue = 1'b0;
+        end
+        for (int position = 1; position <= late_starts; position++) begin
+            in_prologue = 1'b1;
+            late_pix_start(((position - 1) % 4) + 1);
             in_prologue = 1'b0;
         end
         $display("bench: prologue done at %0.1f us, %0d errors so far", $realtime / 1000.0, errors);
