@@ -150,8 +150,8 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-No routed layout exists yet. On the placed design (``5_place``) the checks
-gave these results.
+On the final layout of run r05 (commit eb2f97c, from ``make signoff`` in a
+clean checkout) every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -162,18 +162,21 @@ gave these results.
    * - Plan
      - Passed
    * - Utilization
-     - 49.9%, under the band, before the clock tree, repair and spare cells
+     - 51.30%
    * - Clock gating
      - 93.7%, 8,233 of 8,782 flip-flops. The 508 of the pixel domain trace back to
        the test clock mux and 41 to the free ``clk``.
    * - Idle power
-     - Not run, as the power check needs a routed layout
+     - 8.2%, 4.366 mW against 53.165 mW of standard-cell power
    * - Spares
-     - Failed, as the placed design has no spare cells yet
+     - 186.7 um from the farthest core point, 108 groups
    * - TopMetal2
-     - Passed. The closest pair is the core ring, at 5.0 um.
+     - Passed
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
+   * - Timing after fill
+     - ``func`` setup +0.182 ns at slow (+0.252 ns without fill), hold
+       +0.136 ns at fast
    * - Reset outputs
      - Passed
    * - Scan flush

@@ -63,3 +63,13 @@ cells and macros over the core.
      - 0 router; deck see record
      - 51.3%
      - 57,045 placed
+   * - :doc:`r05_clean_signoff`
+     - eb2f97c
+     - ``make signoff`` from a clean checkout, repair against the metal fill
+     - +0.507
+     - 0.00
+     - +0.140
+     - 3,874 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 51.3%
+     - 57,034 placed

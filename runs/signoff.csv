@@ -1,9 +1,16 @@
 name,figure,value
-bwp_chip,cell_area_um2,1.04123e+06
+bwp_chip,bench_cycles,26381
+bwp_chip,bench_idle_end_ns,131089
+bwp_chip,bench_idle_start_ns,101079
+bwp_chip,bench_line_cycles,512
+bwp_chip,bench_lines_end_ns,202408
+bwp_chip,bench_lines_start_ns,33618
+bwp_chip,cell_area_um2,1.0414e+06
 bwp_chip,core_area_um2,4.95868e+06
 bwp_chip,die_area_um2,8.5264e+06
-bwp_chip,hold_slack_ns,0.148757
+bwp_chip,hold_slack_ns,0.140204
 bwp_chip,period_ns,8.51
-bwp_chip,power_mw,107.486
-bwp_chip,setup_slack_ns,0.35029
-bwp_chip,wire_length_um,5.1386e+06
+bwp_chip,power_mw,107.493
+bwp_chip,setup_slack_ns,0.506557
+bwp_chip,synth_cells,42213
+bwp_chip,wire_length_um,5.11834e+06
