@@ -183,7 +183,7 @@ The verdict was FAIL through the record alone: ``runs/signoff.csv`` held
 only the eight figures recorded from r04 in run ``record1``, and a whole run
 also compares the bench and synthesis figures. The figures that it did
 compare lay within their bands. They were then recorded from this layout
-(runs ``record2`` and ``record3``, ``--record --only``). The mutant figure
+(runs ``record2`` to ``record4``, ``--record --only``). The mutant figure
 of this run is the bench's at eb2f97c; the bench of commit 8debaaa catches
 24 of 30 (run ``mut4``).
 

@@ -64,7 +64,7 @@ review or a failing test, named in its commit.
   `doc/checks.rst`).
 - Run clean1 failed only its record check, as `runs/signoff.csv` lacked the
   bench and synthesis figures that a whole run compares. They were recorded
-  from the r05 layout (runs record2 and record3).
+  from the r05 layout (runs record2 to record4).
 - The placer's arrangement of the logic differs from the plan's drawing
   (labeler and window logic swapped, the column update between the
   column-record rows rather than in their channel). See run r02. Widening the
