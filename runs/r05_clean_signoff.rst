@@ -179,6 +179,10 @@ already passed the density rules in run ``drc2``. LVS passed in 1,900 s.
    FAIL  record       9 of 10 items passed, 0 s
         fail listed: 12 figures are not in runs/signoff.csv (--record writes them): bench_cycles, bench_idle_end_ns, bench_idle_start_ns, bench_line_cycles, bench_lines_end_ns and 7 more
 
+A stricter reading of the kit's antenna deck, in which a diode counts only
+on the gate's own net and not through a higher metal, was also run on the
+final GDS, by hand and outside ``make`` (41 minutes). It found no marker.
+
 The verdict was FAIL through the record alone: ``runs/signoff.csv`` held
 only the eight figures recorded from r04 in run ``record1``, and a whole run
 also compares the bench and synthesis figures. The figures that it did
@@ -209,3 +213,58 @@ Own checks
    idle power: idle: 8.582 mW in all, macros 0.004, pads 4.212, standard cells 4.366 mW over 30010 ns
    idle power: passed, idle standard-cell power is 8.2% of the workload's, at most 15%
    own checks: 10 passed, 0 failed
+
+Whole run at the final commit
+-----------------------------
+
+``make signoff`` ran once more from a fresh clone of commit 6a0c5e7, with
+the bench that catches 24 mutants and the completed record file (sign-off
+run ``clean2``). Synthesis and every layout stage gave the same final DEF,
+byte for byte, so the layout and timing figures above hold for it. The
+verdict is open on the mutant bar alone:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  bench        9 of 9 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  placement    3 of 3 items passed, 41 s
+   PASS  antenna      1 of 1 items passed, 70 s
+   PASS  crossings    10 of 10 items passed, 74 s
+   PASS  grid         11 of 11 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  parasitics   3 of 3 items passed, 149 s
+   PASS  electrical   19 of 19 items passed, 151 s
+   PASS  slack        39 of 39 items passed, 154 s
+   PASS  corners      12 of 12 items passed, 157 s
+   PASS  constrained  19 of 19 items passed, 239 s
+   PASS  clocks       13 of 13 items passed, 239 s
+   PASS  sdc          23 of 23 items passed, 239 s
+   PASS  exceptions   3 of 3 items passed, 239 s
+   PASS  gatesim      10 of 10 items passed, 458 s
+   PASS  macros       19 of 19 items passed, 612 s
+   PASS  power        4 of 4 items passed, 643 s
+   PASS  routing      6 of 6 items passed, 651 s
+   OPEN  mutants      1 of 2 items passed, 752 s
+   PASS  ir           2 of 2 items passed, 796 s
+   PASS  rtl          7 of 7 items passed, 1086 s
+   PASS  lvs          27 of 27 items passed, 2035 s
+   PASS  drc          3 of 3 items passed, 4665 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN bwp_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 752 s
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The own checks gave the same results as above (``own checks: 10 passed, 0
+failed``), and the make target ended with status 0 after 105 minutes.

@@ -64,8 +64,8 @@ cells and macros over the core.
      - 51.3%
      - 57,045 placed
    * - :doc:`r05_clean_signoff`
-     - eb2f97c
-     - ``make signoff`` from a clean checkout, repair against the metal fill
+     - eb2f97c, 6a0c5e7
+     - ``make signoff`` from a clean checkout (runs clean1 and clean2), repair against the metal fill
      - +0.507
      - 0.00
      - +0.140

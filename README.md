@@ -17,9 +17,10 @@ calibration and log row under them, the labeler's memory in the middle, the
 column-record macros at the bottom left and the power mesh over the core.
 
 **State: routed, filled and sealed; not signed off.** `make signoff` from a
-clean checkout (run r05, sign-off run clean1) passes every check of the
-sign-off command but the mutant bar, which is open with a 'tool:' row, and
-every one of the project's own checks, timing after fill included.
+clean checkout of commit 6a0c5e7 (run r05, sign-off run clean2) ends with
+SIGNOFF OPEN: every check of the sign-off command passes but the mutant
+bar, which is open with a 'tool:' row, and every one of the project's own
+checks passes, timing after fill included.
 
 ## RTL freeze
 
@@ -49,7 +50,7 @@ review or a failing test, named in its commit.
 | Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, 256-bit flush clean in each | r05 own checks, eb2f97c |
 | Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (main, extra and density rules) and LVS clean; with the fill extracted as grounded wires, `func` setup +0.182 ns at slow and hold +0.136 ns at fast in the flow's reports | r05, clean1 and own checks, eb2f97c |
 | Testbench | Every run passes, 90% line and branch coverage | 5 runs pass on RTL and both netlists; 99.1% of lines, 97.9% of branches | r05, clean1, eb2f97c |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 95% (19 of 20); open | run mut4, 8debaaa |
+| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 95% (19 of 20); open | r05, clean2, 6a0c5e7 |
 
 ## Open items
 
@@ -62,9 +63,10 @@ review or a failing test, named in its commit.
   extracts the GDS's fill as grounded wires, which bounds the fill's load
   from above, and times the result in the flow's reports (see
   `doc/checks.rst`).
-- Run clean1 failed only its record check, as `runs/signoff.csv` lacked the
-  bench and synthesis figures that a whole run compares. They were recorded
-  from the r05 layout (runs record2 to record4).
+- The first clean-checkout run (clean1, commit eb2f97c) failed its record
+  check, as `runs/signoff.csv` lacked the bench, synthesis and constraint
+  figures that a whole run compares. They were recorded from the r05
+  layout (runs record2 to record4), and the record passes in clean2.
 - The placer's arrangement of the logic differs from the plan's drawing
   (labeler and window logic swapped, the column update between the
   column-record rows rather than in their channel). See run r02. Widening the
