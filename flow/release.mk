@@ -72,10 +72,10 @@ $(R)/%_fill_shapes.txt: $(R)/%.gds flow/gds.py
 $(R)/final_fill_shapes.txt: $(GDS_OUT) flow/gds.py
 	$(PYTHON_EXE) flow/gds.py fill-shapes $< --output $@
 
-$(R)/reports/%_fill.spef: $(R)/%.def $(R)/%_fill_shapes.txt flow/fill_extract.tcl $(CONFIG)
+$(R)/reports/%_fill.spef: $(R)/%.def $(R)/%_fill_shapes.txt flow/extract.tcl $(CONFIG)
 	@mkdir -p $(R)/reports $(R)/logs
 	@echo "extraction with fill: $<, log in $(R)/logs/extract_$*_fill.log"
-	@FLOW_DEF=$< FLOW_FILL_SHAPES=$(R)/$*_fill_shapes.txt FLOW_SPEF=$@ $(OPENROAD) -no_init -exit flow/fill_extract.tcl \
+	@FLOW_DEF=$< FLOW_FILL_SHAPES=$(R)/$*_fill_shapes.txt FLOW_SPEF=$@ $(OPENROAD) -no_init -exit flow/extract.tcl \
 	    > $(R)/logs/extract_$*_fill.log 2>&1 || { tail -20 $(R)/logs/extract_$*_fill.log; exit 1; }
 	@grep -E '^Fill ' $(R)/logs/extract_$*_fill.log | tr '\n' ' '; echo
 
