@@ -268,3 +268,8 @@ verdict is open on the mutant bar alone:
 
 The own checks gave the same results as above (``own checks: 10 passed, 0
 failed``), and the make target ended with status 0 after 105 minutes.
+
+After run clean2, the extraction with fill moved into ``flow/extract.tcl``
+(commit f5bcfd5). Rebuilt in the working tree on the r05 layout, the three
+extractions differed from the earlier ones only in their date line, and the
+final DEF was the same.
