@@ -100,3 +100,8 @@ load_ff = 5000
 [[goal]]
 figure = "bench_line_cycles"
 max = 512
+
+# Outline at RTL freeze: a 2,920 um square die, the pad ring around a core sized for 52% utilization (51.3% routed).
+[[goal]]
+figure = "die_area_um2"
+max = 8526400
