@@ -45,8 +45,11 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design
+# Bits of unpacked arrays are named over the whole array (prev_right[42]), as
+# the register-by-register comparison with the RTL names them, so that every
+# flip-flop pairs with its RTL register by name.
 puts "synth: reading [llength $rtl_files] source files"
-read_rtl -top bwp_chip {*}$rtl_files
+read_rtl -top bwp_chip -arrays bits {*}$rtl_files
 
 # Gate register enables with the kit's scan-ready gate
 # The output port flops stay on the ungated branch beside the out_clk
