@@ -129,11 +129,11 @@ def def_shapes(path):
     return units, shapes, unknown_vias
 
 
-def violations(region, dbu_per_um):
+def violations(region, dbu_per_um, space_um=SPACE_UM):
     """Spaces under the limit beside a wide line, over a long enough run."""
     region.merge()
     half = round(WIDE_UM * dbu_per_um / 2)
-    space = round(SPACE_UM * dbu_per_um)
+    space = round(space_um * dbu_per_um)
     run = round(RUN_UM * dbu_per_um) + 1
     wide = region.sized(-half).sized(half)
     metric = kdb.Region.Euclidian
@@ -144,6 +144,26 @@ def violations(region, dbu_per_um):
         box = pair.bbox()
         unique[(box.left, box.bottom, box.right, box.top)] = pair
     return list(unique.values()), wide
+
+
+def closest(region, dbu_per_um):
+    """Closest pair beside a wide line over a long enough run, searched out to ten times the limit."""
+    found, wide = violations(region, dbu_per_um, 10 * SPACE_UM)
+    if not found:
+        return None
+    pair = min(found, key=lambda item: item.distance())
+    centre = pair.bbox().center()
+    return pair.distance() / dbu_per_um, centre.x / dbu_per_um, centre.y / dbu_per_um, len(found)
+
+
+def report_closest(region, dbu_per_um, where):
+    """Print the closest pair, or say that none lies within the search."""
+    near = closest(region, dbu_per_um)
+    if near is None:
+        print(f"topmetal2: {where}no wide-line neighbour within {10 * SPACE_UM:g} um")
+    else:
+        distance, x, y, count = near
+        print(f"topmetal2: {where}{count} wide-line pairs within {10 * SPACE_UM:g} um, closest {distance:.3f} um at ({x:.1f}, {y:.1f}) um")
 
 
 def main():
@@ -170,6 +190,8 @@ def main():
         centre = box.center()
         near = sorted({net for net, shape in shapes if kdb.Box(*shape).enlarged(1, 1).touches(box)})
         print(f"topmetal2: FAIL, {pair.distance() / units:.3f} um at ({centre.x / units:.1f}, {centre.y / units:.1f}) um, nets {' '.join(near)}")
+    print(f"topmetal2: {len(found)} spaces under {SPACE_UM:g} um")
+    report_closest(region, units, "")
     failed = bool(found)
 
     if args.gds:
@@ -182,11 +204,13 @@ def main():
             print(f"topmetal2: FAIL, the GDS has no layer {GDS_LAYER[0]}/{GDS_LAYER[1]}")
             return 1
         dbu_per_um = round(1 / layout.dbu)
-        found, wide = violations(kdb.Region(top.begin_shapes_rec(layer)), dbu_per_um)
-        print(f"topmetal2: GDS cell {top.name}, {wide.count()} parts wider than {WIDE_UM:g} um")
+        gds_region = kdb.Region(top.begin_shapes_rec(layer))
+        found, wide = violations(gds_region, dbu_per_um)
+        print(f"topmetal2: GDS cell {top.name}, {wide.count()} parts wider than {WIDE_UM:g} um, {len(found)} spaces under {SPACE_UM:g} um")
         for pair in found:
             centre = pair.bbox().center()
             print(f"topmetal2: FAIL, {pair.distance() / dbu_per_um:.3f} um in the GDS at ({centre.x / dbu_per_um:.1f}, {centre.y / dbu_per_um:.1f}) um")
+        report_closest(gds_region, dbu_per_um, "GDS: ")
         failed = failed or bool(found)
 
     rule = f"{SPACE_UM:g} um beside lines wider than {WIDE_UM:g} um over runs above {RUN_UM:g} um"
