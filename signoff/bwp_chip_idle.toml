@@ -3,6 +3,8 @@
 # power script confirms before it compares the two runs.
 include = "signoff/bwp_chip.limits.toml"
 design = "design.json"
+# The mutant analysis's proofs on this design need longer than the default time-outs
+patience = 10
 
 [files]
 synth = "build/synth/bwp_chip.v"
@@ -111,11 +113,6 @@ reason = "core ready after the memory clear, a level into the pixel domain's syn
 scheme = "synchroniser"
 from = ["u_core.u_fifo.overflow"]
 reason = "sticky FIFO overflow flag, a level into the core domain's synchronizer"
-
-# Labeler registers that the register-by-register comparison cannot pair
-[[retimed]]
-registers = ["u_core.u_ccl.*"]
-reason = "the comparison finds no partner for 1,483 registers, nearly all in the labeler's run tables and merged-into table (RTL names such as prev_right[42] against netlist names such as cur_deficit[0][0]), so 36 of the labeler's run flags and its record store's address read as different; the equivalence checker proves the routed netlist equal to the RTL, and every bench run passes on it"
 
 # Scan, stitched after placement
 [[inserted]]
