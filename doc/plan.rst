@@ -226,39 +226,63 @@ placement.
 
 ::
 
-                 north: pixel bus (west end) ........ alarm
-   +-----------+----------------------------------------------------+
-   |           | H0 512x64 (pins down)      | H1 512x64             |
-   | front end |  history channel: address, data in, read data      |
- W | (pixel    | H2 512x64 (pins up)        | H3 512x64             |
-   |  domain,  +----------------------------------------------------+
- p |  FIFO)    |  (cell strip)                                      |
- i +-----------+----------------------------------------------------+
- x | CAL 512x64 (pins down)  | LOG0 (pins down) | LOG1 (pins down)  |  E
-   |  calibration and log logic                                     | out
-   |                              labeler            output         |
-   |                CCL 64x64 (pins up)               formatter     |
-   +----------------------------------------------+                 |
-   | C2 2P 512x32 (pins down) | C3 2P 512x32      |   window        |
-   |  column-record channel: squarers, adders      |   logic         |
-   | C0 2P 512x32 (pins up)   | C1 2P 512x32      |                 |
-   +----------------------------------------------+-----------------+
+                   north: pixel bus (west end) ........ alarm
+   +--------------------------------------------------------------------+
+   |                 [ H0 512x64, pins down ] [ H1 512x64, pins down ]  |
+   |                  history channel: capture flops, address, data in  |
+   |                 [ H2 512x64, pins up   ] [ H3 512x64, pins up   ]  |
+   |                                                                    |
+ W |   [ CAL 512x64, pins down] [ LOG0, down] [ LOG1, down]             |
+ p | front     calibration logic   log logic                            |  E
+ i | end                                                                | out
+ x |                                      output formatter              |
+   |            window                                                  |
+   |            logic    column                                         |
+   |                     update               labeler                   |
+   |                     loop                                           |
+   |                       [ CCL 64x64, pins up   ]                     |
+   | [ C2 2P 512x32, down] [ C3 2P 512x32, down]      labeler           |
+   |  column-record channel: capture flops                              |
+   | [ C0 2P 512x32, up  ] [ C1 2P 512x32, up  ]                        |
+   +--------------------------------------------------------------------+
    (cell strip)   south: clk (east part), rst_n, test, scan
 
-The history and column-record macros stand in pairs of rows facing a shared
-channel. The channel holds their capture flops and, for the column records,
-the whole update loop, so its 108 bits stay in the channel. The
-column-record channel's east end opens on the window logic. Channels are at
-least 100 um (history) and 150 um (column records) wide, with halos and
-placement blockages at their mouths. CAL, LOG0 and LOG1 form one row of
-about 1.66 mm under the history block, pins facing the calibration and log
-logic, because a row with CCL as well would be 2.40 mm, wider than the core.
-CCL stands alone above the column-record block with its pins facing the
-labeler. Macros are placed R0 or MX only, so their Metal4 supply pins stay
-vertical under horizontal Metal5 straps. A strip of standard-cell rows at
-least 20 um wide runs between every macro row and the core edge, and between
-macro rows placed back to back, so that spare cells can reach the far side
-of every macro.
+The history and column-record macros stand in pairs of rows facing a
+shared channel, which holds their capture flops. Channels are at least 100
+um (history) and 150 um (column records) wide, with halos and placement
+blockages at their mouths. CAL, LOG0 and LOG1 form one row of about 1.66 mm
+under the history block, pins facing the calibration and log logic, because
+a row with CCL as well would be 2.40 mm, wider than the core. CCL stands
+alone above the column-record block with its pins facing up. Macros are
+placed R0 or MX only, so their Metal4 supply pins stay vertical under
+horizontal Metal5 straps. A strip of standard-cell rows at least 20 um wide
+runs between every macro row and the core edge, and between macro rows
+placed back to back, so that spare cells can reach the far side of every
+macro.
+
+No placement region holds the logic, and each unit lies where its data
+flow takes it. The column update is the one unit that works on both macro
+blocks in the same cycle. Each pair's update takes the leaving pixels from
+the history capture flops and the old 108-bit record from the column-record
+capture flops, and its path through the multiplier into the output register
+(``out_data``) was the worst setup path at sign-off in run r05. The update
+loop therefore stands between the two blocks, above C2 and C3 at the west
+end of CCL, and the records reach it and return to port B through the gap
+between C2 and C3. The window logic takes a 133-bit beat from the column
+update, 108 bits of it the record, so it stands beside the loop, above C2.
+The labeler takes a 55-bit beat from the window logic and sends 64-bit
+records to the output formatter, so it lies around the east end of CCL in
+the south-east, under the output formatter, which faces the east pads. The
+front end lies along the west edge by the pixel pads, beside and below CAL.
+
+Run r07 compared the arrangements on one netlist. With the update loop
+held in the column-record channel, the window logic in the south-east
+corner and the labeler above CCL, setup on the global routes missed by
+1.619 ns after three rounds of repair, against +0.385 ns after one round
+for the free placement. Holding only the labeler and the window logic
+still missed by 0.204 ns, because the labeler then took the room above CCL
+that the update loop needs. The free placement leaves free tracks on every
+global-route edge, so the gaps between the macros keep their widths.
 
 Power is a core ring and a mesh on TopMetal1 (vertical) and TopMetal2
 (horizontal) over the whole core, Metal5 straps over every SRAM down to its

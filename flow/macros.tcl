@@ -78,8 +78,7 @@ proc put {key x y orient} {
 }
 
 # Column-record block at the south-west corner
-# C0 and C1 face up and C2 and C3 face down into the common channel, whose
-# east end opens on the window logic.
+# C0 and C1 face up and C2 and C3 face down into the common channel.
 set colrec_west [snap [expr {$core_x0 + $macro_edge_strip}] $site_width $core_x0 up]
 set colrec_east_x [snap [expr {$colrec_west + [width C0] + $macro_gap}] $site_width $core_x0 up]
 set colrec_low_y [snap [expr {$core_y0 + $macro_edge_strip}] $row_height $core_y0 up]
@@ -110,7 +109,7 @@ set log1_x [snap [expr {$log0_x + [width LOG0] + $macro_gap}] $site_width $core_
 # History block in the north-east
 # H0 and H1 face down and H2 and H3 face up into the common channel. The gap
 # between H2 and H3 lines up with the one between LOG0 and LOG1, so buses
-# from the channel run straight south; the front end lies west of the block.
+# from the channel run straight south.
 set history_east_x $log1_x
 set history_west [snap [expr {$history_east_x - $macro_gap - [width H0]}] $site_width $core_x0 down]
 set history_high_y [snap [expr {$core_y1 - $macro_edge_strip - [height H0]}] $row_height $core_y0 down]
