@@ -11,8 +11,8 @@ can be verified from it.
 Ports
 -----
 
-All signal pads are 1.2 V CMOS. Inputs are sampled on the rising edge of
-their clock.
+All signal pads are 3.3 V CMOS, powered from ``IOVDD``, while the core
+runs at 1.2 V. Inputs are sampled on the rising edge of their clock.
 
 .. list-table::
    :header-rows: 1
