@@ -58,7 +58,8 @@
       "+test=labels",
       "+test=windows",
       "+test=config",
-      "+test=reset"
+      "+test=reset",
+      "+test=exhaust"
     ]
   },
   "spec": "doc/interface.rst",

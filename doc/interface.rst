@@ -386,9 +386,11 @@ A component is a set of runs joined by such connections.
 The labeler tracks the first ``MAX_RUNS`` runs of each line, in column order.
 Further runs, and runs that find no free label, are counted in
 ``UNTRACKED_RUNS`` and ``NO_LABEL_RUNS``, and belong to no component: they add
-nothing to a record and connect nothing. ``NO_LABEL_RUNS`` stays zero as long
-as the output port keeps up with one record packet a line for every
-component that closes; the tests are held to that.
+nothing to a record and connect nothing. A run that connects to a tracked
+run of the line before joins that run's component and keeps its label, so
+only a run that connects to none needs a free label. ``NO_LABEL_RUNS`` stays
+zero as long as the output port keeps up with one record packet a line for
+every component that closes; the generated cases are held to that.
 
 The labeler combines a line's runs into their records in the background
 while the next line arrives, and needs about 3 x ``MAX_RUNS`` core cycles for

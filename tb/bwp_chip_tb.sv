@@ -60,6 +60,7 @@ module bwp_chip_tb;
     bit      figure_run    = 1'b0;
     real     clk_period    = 8.51;
     bit      configured    = 1'b0;
+    bit      exhaust_run   = 1'b0;
 
     // Bench state
     int      errors        = 0;
@@ -106,6 +107,10 @@ module bwp_chip_tb;
                 case_list    = '{"reset"};
                 sweep_resets = 24;
                 late_starts  = 4;
+            end
+            "exhaust": begin
+                case_list.delete();
+                exhaust_run = 1'b1;
             end
             default: begin
                 $display("ERROR unknown test %s", test_name);
@@ -283,6 +288,12 @@ module bwp_chip_tb;
     // Bench-made readbacks of the prologue
     logic [15:0] prologue_expect [$];
 
+    // Directed run: readbacks in flight, and packets taken without a case
+    bit          directed        = 1'b0;
+    int          directed_reads [$];
+    int          no_label_reads [$];
+    int          untracked_read  = -1;
+
     // Packet counts of the run
     int  zone_packets      = 0;
     int  record_packets    = 0;
@@ -324,6 +335,8 @@ module bwp_chip_tb;
         int first_bad;
 
         zone_packets++;
+        if (directed)
+            return;
         if (in_prologue || zone_next >= zone_words) begin
             fail($sformatf("case %s: unexpected zone packet%s", case_name, packet_text(length)));
             return;
@@ -355,6 +368,8 @@ module bwp_chip_tb;
         int found;
 
         record_packets++;
+        if (directed)
+            return;
         if (in_prologue || record_group >= record_words) begin
             fail($sformatf("case %s: unexpected record packet%s", case_name, packet_text(length)));
             return;
@@ -407,6 +422,10 @@ module bwp_chip_tb;
         readback_packets++;
         if (packet[0] == 16'h3009 && int'(packet[1]) > line_cycles_max)
             line_cycles_max = int'(packet[1]);
+        if (directed) begin
+            take_directed_readback();
+            return;
+        end
         if (in_prologue) begin
             first_bad = -1;
             for (int w = 0; w < 3; w++)
@@ -435,6 +454,27 @@ module bwp_chip_tb;
                            readback_expect[readback_next][15:0], readback_expect[readback_next + 1][15:0],
                            readback_expect[readback_next + 2][15:0]));
         readback_next += 3;
+    endtask
+
+    // Match a readback of the directed run with its request
+    task automatic take_directed_readback();
+        int address;
+        int value;
+
+        if (directed_reads.size() == 0) begin
+            fail($sformatf("exhaust: unexpected readback packet%s", packet_text(3)));
+            return;
+        end
+        address = directed_reads.pop_front();
+        value   = {packet[2][7:0], packet[1]};
+        if (packet[0] !== (16'h3000 | 16'(address)) || packet[2][15:8] !== 8'h0) begin
+            fail($sformatf("exhaust: readback packet%s, expected address %h", packet_text(3), address));
+            return;
+        end
+        if (address == 'h0B)
+            untracked_read = value;
+        if (address == 'h0C)
+            no_label_reads.push_back(value);
     endtask
 
     // Check a whole packet and hand it on by type
@@ -1087,6 +1127,139 @@ module bwp_chip_tb;
         $display("bench: case %s done in %0.1f us, %0d errors so far", name, ($realtime - start) / 1000.0, errors);
     endtask
 
+    // Label store exhaustion
+
+    // Eleven features a line, nine columns apart: seven of mean 2,000 on
+    // the left, thin only while THRESHOLD is 3,000, and four of mean 0 on
+    // the right, thin at both thresholds. THRESHOLD alternates between 3,000
+    // and 1,000 line by line, so the left features start seven components
+    // that close at the next line, while the right ones stay four open
+    // components. Readbacks fill every blanking, which keeps the records of
+    // the closed components waiting until the store has no free label left.
+    localparam int EXHAUST_PAIRS    = 50;
+    localparam int EXHAUST_NEW      = 7;
+    localparam int EXHAUST_FEATURES = 11;
+    localparam int EXHAUST_CYCLES   = 20;
+
+    function automatic logic [11:0] exhaust_pixel(input int column);
+        int feature;
+        if (column % 9 == 0)
+            return 12'h100;
+        feature = column / 9;
+        if (feature >= EXHAUST_FEATURES)
+            return 12'h100;
+        return (feature < EXHAUST_NEW) ? 12'h200 : 12'h000;
+    endfunction
+
+    // Send a readback once a place in the formatter's queue is sure
+    task automatic directed_read(input int address);
+        while (directed_reads.size() >= 8)
+            pix_idle(1);
+        pix_cycle(1'b0, 1'b1, 24'h400000 | 24'(address));
+        directed_reads.push_back(address);
+        pix_idle(1);
+    endtask
+
+    task automatic exhaust_line(input int line, input int threshold);
+        for (int pair = 0; pair < EXHAUST_PAIRS; pair++) begin
+            pix_cycle(1'b1, 1'b0, {exhaust_pixel(2 * pair + 1), exhaust_pixel(2 * pair)});
+            if (line >= 7 && threshold > 0) begin
+                for (int column = 2 * pair; column <= 2 * pair + 1; column++)
+                    if (column % 9 == 8 && column / 9 < EXHAUST_FEATURES
+                        && (threshold > 2000 || column / 9 >= EXHAUST_NEW)) begin
+                        alarm_due.push_back(sample_time);
+                        alarm_due_index.push_back(line * EXHAUST_PAIRS + pair);
+                        last_listed_time = sample_time;
+                    end
+            end
+        end
+    endtask
+
+    task automatic exhaust_test();
+        int lines;
+        int threshold;
+        int previous;
+        int current;
+        int last;
+        int first;
+
+        case_name = "exhaust";
+        directed  = 1'b1;
+        lines     = 8 + 2 * EXHAUST_CYCLES;
+        $display("bench: exhaust: %0d lines of %0d pairs, %0d new and %0d open components a line",
+                 lines, EXHAUST_PAIRS, EXHAUST_NEW, EXHAUST_FEATURES - EXHAUST_NEW);
+
+        // Load unit gains and weights 0, 2,000 and 40,000
+        pix_cycle(1'b0, 1'b1, 24'h100000);
+        for (int pair = 0; pair < EXHAUST_PAIRS; pair++) begin
+            pix_cycle(1'b0, 1'b1, 24'h000000);
+            pix_cycle(1'b0, 1'b1, 24'h000100);
+            pix_cycle(1'b0, 1'b1, 24'h000100);
+        end
+        pix_idle(1);
+        pix_cycle(1'b0, 1'b1, 24'h200001);
+        pix_cycle(1'b0, 1'b1, 24'd40000);
+        pix_cycle(1'b0, 1'b1, 24'h000000);
+        pix_cycle(1'b0, 1'b1, 24'd2000);
+        pix_cycle(1'b0, 1'b1, 24'h000000);
+        pix_idle(1);
+
+        // Fill the history at threshold 0, then alternate
+        threshold = 0;
+        for (int line = 0; line < lines; line++) begin
+            exhaust_line(line, threshold);
+            if (line >= 8)
+                directed_read('h0C);
+            threshold = (line < 7) ? 0 : ((line % 2 == 1) ? 3000 : 1000);
+            send_register('h00, 24'(threshold));
+            while (directed_reads.size() < 8)
+                directed_read('h10);
+            if (line % 16 == 15)
+                $display("bench: exhaust: line %0d at %0.1f us", line, $realtime / 1000.0);
+        end
+
+        // Let every record out, then read the untracked count
+        pix_idle_until($realtime + 20000.0);
+        directed_read('h0B);
+        while (directed_reads.size() > 0 && $realtime < watchdog_ns - 20000.0)
+            pix_idle(10);
+        pix_idle(200);
+        if (directed_reads.size() > 0)
+            fail($sformatf("exhaust: %0d readbacks not answered", directed_reads.size()));
+
+        // Check NO_LABEL_RUNS line by line
+        // Read k follows line 8 + k. A line at threshold 1,000 has only
+        // runs that continue open components, and one at 3,000 only seven
+        // new runs besides them.
+        if (no_label_reads.size() != 2 * EXHAUST_CYCLES) begin
+            fail($sformatf("exhaust: %0d NO_LABEL_RUNS readbacks, expected %0d",
+                           no_label_reads.size(), 2 * EXHAUST_CYCLES));
+        end else begin
+            for (int k = 1; k < 2 * EXHAUST_CYCLES; k++) begin
+                previous = no_label_reads[k - 1];
+                current  = no_label_reads[k];
+                if (k % 2 == 1 && current != previous)
+                    fail($sformatf("exhaust: NO_LABEL_RUNS went from %0d to %0d over line %0d, whose every run continues an open component",
+                                   previous, current, 8 + k));
+                if (k % 2 == 0 && (current < previous || current > previous + EXHAUST_NEW))
+                    fail($sformatf("exhaust: NO_LABEL_RUNS went from %0d to %0d over line %0d, which has %0d new runs",
+                                   previous, current, 8 + k, EXHAUST_NEW));
+            end
+            last = no_label_reads[2 * EXHAUST_CYCLES - 1];
+            if (last == 0)
+                fail("exhaust: NO_LABEL_RUNS still 0, so the store never ran out of labels");
+            first = -1;
+            for (int k = 2 * EXHAUST_CYCLES - 1; k >= 0; k--)
+                if (no_label_reads[k] > 0)
+                    first = 8 + k;
+            $display("bench: exhaust: NO_LABEL_RUNS %0d, first above 0 after line %0d", last, first);
+        end
+        if (untracked_read != 0)
+            fail($sformatf("exhaust: UNTRACKED_RUNS %0d, expected 0", untracked_read));
+        directed = 1'b0;
+        $display("bench: case exhaust done, %0d errors so far", errors);
+    endtask
+
     // Main sequence
     initial begin
         realtime start;
@@ -1116,6 +1289,8 @@ module bwp_chip_tb;
         start = $realtime;
         foreach (case_list[c])
             run_case(case_list[c]);
+        if (exhaust_run)
+            exhaust_test();
 
         // Figures and verdict
         if (figure_run) begin
