@@ -89,6 +89,13 @@ Checks
        those sent one chain length before.
      - No wrong bit in any of the four chains
      - ``scan_flush.py``
+   * - ``own-pin-list``
+     - The committed pin list (``doc/pin_list.csv`` and its table
+       ``doc/pin_list.rst``) against the pads and bond pads of the final
+       DEF: instance, signal, direction, I/O cell, side, order, bond-pad
+       centre and size
+     - No difference
+     - ``pin_list.py --check``
 
 Utilization
 -----------

@@ -10,7 +10,7 @@ OWN_THREADS ?= 4
 FINAL_REPORTS ?= build/flow/reports
 
 OWN_CHECKS := own-plan own-utilization own-clock-gating own-topmetal2 own-spares own-clock-slew \
-              own-fill-timing own-reset-outputs own-scan-flush own-idle-power
+              own-fill-timing own-reset-outputs own-scan-flush own-idle-power own-pin-list
 
 # Stop with a clear message when a layout file is missing
 define own_need
@@ -49,6 +49,15 @@ own-topmetal2:
 own-spares:
 	$(call own_need,$(FINAL_DEF),spares)
 	python3 scripts/check_spares.py $(FINAL_DEF) --spares $(SPARE_LIST) --config $(CONFIG)
+
+# The committed pin list against the layout
+PIN_LIST ?= doc/pin_list.csv
+PIN_TABLE ?= doc/pin_list.rst
+
+own-pin-list:
+	$(call own_need,$(FINAL_DEF),pin list)
+	python3 scripts/pin_list.py $(FINAL_DEF) --config $(CONFIG) --io-lib $(IO_LIB) \
+	    --check $(PIN_LIST) --check-rst $(PIN_TABLE)
 
 own-clock-slew:
 	$(call own_need,$(FINAL_DEF),clock slew)
