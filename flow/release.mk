@@ -110,12 +110,16 @@ $(GDS_PICTURE): $(GDS_OUT) flow/gds.py
 gds-picture: $(GDS_PICTURE)
 
 # Hand-off views
-# Each corner runs in a session of its own. The SPEF is the nominal
-# extraction of the routed layout; clear VIEWS_SPEF for a layout that is
-# only placed.
+# Each corner's timing model comes from a session of its own. The kit gives
+# one set of extraction rules, so the views hold one nominal SPEF, and the
+# slow and fast models are timed on it with the capacitance scaled as
+# sign-off scales it. Clear VIEWS_SPEF for a layout that is only placed.
 VIEW_CORNERS := slow typ fast
 VIEW_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SDC := $(RELEASE_DIR)/timing_model.sdc
+VIEWS_GDS ?= $(GDS_OUT)
+VIEWS_SPARES ?= $(dir $(VIEWS_DEF))spares.tsv
+IO_LIB := $(KIT_REFS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 
 $(VIEW_SDC): $(FLOW_SDC)
 	@mkdir -p $(dir $@)
@@ -126,9 +130,9 @@ $(VIEWS_DIR)/bwp_chip.$(2).lib: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEW_SDC) flow/view
 	@mkdir -p $(VIEWS_DIR) $(RELEASE_DIR)/logs
 	@echo "views: $(1) corner, log in $(RELEASE_DIR)/logs/views_$(1).log"
 	@VIEW_CORNER=$(1) VIEW_DEF=$(VIEWS_DEF) VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS_DIR) \
-	    $(PNR) -exit flow/views.tcl > $(RELEASE_DIR)/logs/views_$(1).log 2>&1 \
+	    VIEW_SCRATCH=$(RELEASE_DIR)/views $(PNR) -exit flow/views.tcl > $(RELEASE_DIR)/logs/views_$(1).log 2>&1 \
 	    || { tail -20 $(RELEASE_DIR)/logs/views_$(1).log; exit 1; }
-	@grep -E '^Wrote|^No extraction' $(RELEASE_DIR)/logs/views_$(1).log
+	@grep -E '^Wrote|^Read .*spef|^No extraction' $(RELEASE_DIR)/logs/views_$(1).log
 endef
 $(foreach index,1 2 3,$(eval $(call corner_views,$(word $(index),$(VIEW_CORNERS)),$(word $(index),$(VIEW_NAMES)))))
 
@@ -138,10 +142,58 @@ $(VIEWS_DIR)/bwp_chip.v: $(VIEWS_NETLIST)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+$(VIEWS_DIR)/bwp_chip.spef: $(VIEWS_SPEF)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/bwp_chip.gds: $(VIEWS_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 $(VIEWS_DIR)/bwp_chip.%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# Pin list and spare-cell map from the final layout
+$(VIEWS_DIR)/bwp_chip.pins.csv: $(VIEWS_DEF) scripts/pin_list.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pin_list.py $(VIEWS_DEF) --config $(CONFIG) --io-lib $(IO_LIB) \
+	    --csv $@ --rst $(VIEWS_DIR)/bwp_chip.pins.rst
+
+$(VIEWS_DIR)/bwp_chip.spares.csv: $(VIEWS_DEF) $(VIEWS_SPARES) scripts/spare_map.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/spare_map.py $(VIEWS_DEF) --spares $(VIEWS_SPARES) --config $(CONFIG) \
+	    --csv $@ --rst $(VIEWS_DIR)/bwp_chip.spares.rst --picture $(VIEWS_DIR)/bwp_chip.spares.png
+
+VIEW_FILES := $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/bwp_chip.$(name).lib) $(VIEWS_DIR)/bwp_chip.lef \
+              $(VIEWS_DIR)/bwp_chip.v $(if $(VIEWS_SPEF),$(VIEWS_DIR)/bwp_chip.spef) $(VIEWS_DIR)/bwp_chip.gds \
+              $(VIEWS_DIR)/bwp_chip.func.sdc $(VIEWS_DIR)/bwp_chip.shift.sdc \
+              $(VIEWS_DIR)/bwp_chip.pins.csv $(VIEWS_DIR)/bwp_chip.spares.csv
+
 .PHONY: views
-views: $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/bwp_chip.$(name).lib) $(VIEWS_DIR)/bwp_chip.lef \
-       $(VIEWS_DIR)/bwp_chip.v $(VIEWS_DIR)/bwp_chip.func.sdc $(VIEWS_DIR)/bwp_chip.shift.sdc
+views: $(VIEW_FILES)
+
+# Read-back of the views
+# The placer reads the LEF and the netlist, timing analysis reads the
+# netlist with the SPEF at each corner, and the Liberty models are timed at
+# the pins. Both are compared with a sign-off report.
+VIEWS_CHECK_DIR ?= $(RELEASE_DIR)/views_check
+VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
+STA ?= sta
+
+.PHONY: views-check
+views-check: views
+	@test -f $(VIEWS_REPORT) || { echo "views check: FAIL, there is no sign-off report $(VIEWS_REPORT)"; exit 1; }
+	python3 scripts/views_check.py --views $(VIEWS_DIR) --report $(VIEWS_REPORT) --work $(VIEWS_CHECK_DIR) \
+	    --config $(CONFIG) --pnr $(PNR) --sta $(STA)
+
+# Release note: the views' checksums and the run that built them
+# The note is filled in place, to be committed with the release.
+RELEASE_NOTE ?= doc/release.rst
+RELEASE_RUN ?= r05
+RELEASE_SIGNOFF_RUN ?= $(notdir $(SIGNOFF_OUT))
+
+.PHONY: release-note
+release-note: views
+	python3 scripts/release_note.py --views $(VIEWS_DIR) --run $(RELEASE_RUN) --report $(VIEWS_REPORT) \
+	    --signoff-run $(RELEASE_SIGNOFF_RUN) --def $(VIEWS_DEF) --template $(RELEASE_NOTE) --output $(RELEASE_NOTE)

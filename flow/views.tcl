@@ -19,12 +19,18 @@ read_def $def_file
 source $rc_file
 
 # Read the wires
-# A routed layout reads the nominal extraction, with the capacitance scaled
-# for the corner as the timing reports scale it, and that SPEF is handed on.
-# A layout that is only placed is timed on estimates and gets no SPEF.
+# The kit gives one set of extraction rules, so a routed layout has one
+# nominal SPEF, and that file is handed on. The slow and fast models read a
+# scratch copy with the capacitance scaled for the corner, as sign-off
+# scales it. A layout that is only placed is timed on estimates.
 set nominal_spef [flow_env VIEW_SPEF ""]
-if {$nominal_spef ne ""} {
-    set spef $folder/$top.$name.spef
+set scratch [flow_env VIEW_SCRATCH build/release/views]
+if {$nominal_spef ne "" && $corner_capacitance($corner) == 1.0} {
+    read_spef $nominal_spef
+    puts "Read $nominal_spef unscaled"
+} elseif {$nominal_spef ne ""} {
+    file mkdir $scratch
+    set spef $scratch/$top.$name.spef
     set in [open $nominal_spef]
     set out [open $spef w]
     set scaled 0
@@ -41,10 +47,10 @@ if {$nominal_spef ne ""} {
         error "no capacitance unit line in $nominal_spef"
     }
     read_spef $spef
-    puts "Wrote $spef"
+    puts "Read $nominal_spef with its capacitance times $corner_capacitance($corner)"
 } else {
     estimate_parasitics -placement
-    puts "No extraction: timing on placement estimates, no SPEF"
+    puts "No extraction: timing on placement estimates"
 }
 
 # Constrain the built clock tree

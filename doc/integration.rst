@@ -1,0 +1,438 @@
+Integration notes
+=================
+
+``bwp_chip`` is a standalone IHP SG13G2 die, 2,920 um square, with a seal
+ring, a ring of 78 pads and a bond pad of 70 x 70 um on each. It takes
+pixel pairs from the gauge's analog front end (AFE) on the west side, sends
+zone means and thin-spot records on the east side, and raises a thin-spot
+alarm on the north side. Clock, reset and scan test enter on the south
+side. These notes are for you if you design the package, the board or the
+test program, or if you place the chip in a larger design. What the chip
+does at its ports is specified in the interface specification, which these
+notes follow.
+
+Figures marked r05 come from the final database of run r05 and its
+sign-off run ``clean2``, and the closure run replaces them.
+
+Pads and bond pads
+------------------
+
+Every pad cell of the ring faces a bond pad of 70 x 70 um between the cell
+and the seal ring. The bond pads stand on a grid of 81 um along each side,
+and their centres lie 105 um inside the die edge. Coordinates
+in these notes and in the pin list are in um, with the origin at the
+lower-left corner of the die as seen from above (the layout view), north
+at the top.
+
+The pin list ``doc/pin_list.csv`` gives every pad: its instance, signal or
+rail, direction, I/O cell and drive, side, order along the side, and the
+centre and size of its bond pad. Pads are numbered from 1 on each side,
+west to east on the north and south sides and south to north on the west
+and east sides. The file is comma-separated, with one comment line (``#``)
+that says how it was made, then a header line. A package tool can read it
+as it is. ``make views`` writes it from the final database as
+``build/views/bwp_chip.pins.csv``, and ``make signoff`` fails where the
+committed copy differs from the database (``make own-pin-list``). The
+whole list is at the end of these notes.
+
+All 58 signal pads use the kit's 3.3 V I/O cells: inputs are
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, which drives
+16 mA. Their pad side swings between ``IOVSS`` and ``IOVDD``, and the core
+side runs at ``VDD``.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feeds
+     - Nominal
+     - Range timed
+     - Pads
+   * - ``VDD``
+     - Core logic, SRAM macros and the pad cells' core side
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - 6
+   * - ``VSS``
+     - Ground of ``VDD``
+     - 0 V
+     - 
+     - 6
+   * - ``IOVDD``
+     - Pad drivers and receivers
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - 4
+   * - ``IOVSS``
+     - Ground of ``IOVDD``
+     - 0 V
+     - 
+     - 4
+
+The 20 supply pads by side, with the order of each along its side:
+
+.. include:: pin_list.rst
+   :end-before: Every pad, with the centre
+
+Connect every supply pad, since the IR drop figures below assume all six
+``VDD`` and six ``VSS`` pads. ``VSS`` and ``IOVSS`` are separate nets on the
+die, as are ``VDD`` and ``IOVDD``.
+
+Power-up and reset
+------------------
+
+The design sets no order between ``VDD`` and ``IOVDD``. Hold ``rst_n`` low
+until both supplies are within range, and release it with ``clk`` running.
+``rst_n`` is the only reset pin. It resets the whole chip asynchronously,
+whether the clocks run or not, and each clock domain leaves reset on its own
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Requirement
+   * - ``rst_n`` low
+     - At least 30 ns (three ``pix_clk`` periods)
+   * - Release
+     - Each domain leaves reset through a two-stage synchronizer on its own
+       clock. A domain whose clock is stopped stays in reset until its
+       clock runs.
+   * - Core ready
+     - The core clears its calibration, log, history and column-record
+       memories in 512 ``clk`` cycles (4.4 us) after it leaves reset, and
+       accepts no pixel word until then.
+   * - Pixel port open
+     - After the core is ready, the pixel domain drops words until it has
+       seen ``pix_lval`` and ``pix_tag`` low together.
+
+Load the calibration and log tables and the registers with configuration
+packets before the first line that you want processed. While the core is in
+reset, ``out_clk``, ``out_valid``, ``out_data`` and ``alarm`` are low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Frequency
+     - What the board must give
+   * - ``clk``
+     - South, order 17
+     - 117.5 MHz (8.51 ns); 25 MHz in scan shift
+     - A free-running clock. Timing allows 0.26 ns of setup and 0.05 ns of
+       hold uncertainty, which must cover its jitter.
+   * - ``pix_clk``
+     - West, order 14
+     - 100 MHz (10 ns), asynchronous to ``clk``
+     - The AFE's forwarded clock, with ``pix_lval``, ``pix_tag`` and
+       ``pix_data`` changing 0 to 4.5 ns after its rising edge at the pins
+   * - ``out_clk``
+     - East, order 11 (output)
+     - ``clk`` / 2 (17.02 ns)
+     - Nothing. It is the receiver's capture clock for the output bus.
+
+``clk`` must not run slower than ``pix_clk``, or the pixel FIFO of 16
+words can overflow, because the core takes one pair in each ``clk`` cycle.
+The pixel port had these slacks at its pins (r05, from timing of the
+netlist in run r09, which gives sign-off's slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - slow (1.08 V, 125 C)
+     - +1.093
+     - +2.321
+   * - typical (1.2 V, 25 C)
+     - +2.669
+     - +1.432
+   * - fast (1.32 V, -40 C)
+     - +3.543
+     - +0.965
+
+Output bus
+----------
+
+``out_valid`` and ``out_data[15:0]`` are launched on the ``clk`` edge that
+raises ``out_clk``, from flops on the same clock branch as the ``out_clk``
+divider, and hold each word for a whole ``out_clk`` period. Capture them on
+the next rising edge of ``out_clk``. Timing assumed a receiver that needs
+the data 7.7 ns before that edge (its setup time and the board's skew
+between ``out_clk`` and the data) and holds for 1.0 ns after it. At
+sign-off the pins met this with the following slack (r05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup slack (ns)
+     - Data settled before the capture edge (ns)
+     - Hold slack (ns)
+     - Data held after the edge (ns)
+   * - slow
+     - +2.323
+     - 10.02
+     - +3.498
+     - 4.50
+   * - typical
+     - +4.853
+     - 12.55
+     - +1.616
+     - 2.62
+   * - fast
+     - +6.207
+     - 13.91
+     - +0.641
+     - 1.64
+
+The packets, their order and their headers are given in the interface
+specification (Output port). ``out_data`` is zero while ``out_valid`` is
+low.
+
+Alarm
+-----
+
+``alarm`` is a level that rises within 24 ``clk`` cycles of the FIFO read
+of a pair that completes a thin window (19 cycles in the alarm latency
+test), and stays high for at least eight ``clk`` cycles. Synchronize it in
+the receiver. Timing gives it two ``clk`` cycles less 5.02 ns from its
+launching edge to the pin, and it met that with +4.337 ns at the slow corner
+(r05, run r09). It is low in reset and while no window is thin.
+
+Configuration packets
+---------------------
+
+The chip is configured in band, on the pixel port during line blanking. A
+packet is a run of words with ``pix_tag`` high and ``pix_lval`` low on
+consecutive ``pix_clk`` edges. The first word is the header, whose bits
+``[23:20]`` give the operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Packet
+     - Writes or reads
+   * - 1
+     - ``CAL_WRITE``
+     - Dark and gain of each pixel pair, three words a pair entry
+   * - 2
+     - ``LOG_WRITE``
+     - Base and slope of the log table, two words an entry
+   * - 3
+     - ``REG_WRITE``
+     - Registers such as ``THRESHOLD``, ``FORM_K`` and ``ZONE_START``, one word each
+   * - 4
+     - ``READBACK``
+     - One register, returned as a readback packet (type 3) on the output port
+
+The fields, addresses and the moment each write takes effect are in the
+interface specification (Configuration packets, Registers).
+
+Scan test
+---------
+
+The chip has full scan in four chains. Scan test is selected with
+``test_mode`` high, which clocks the pixel domain from ``clk`` and bypasses
+the reset synchronizers. Keep ``test_mode`` low in functional use, where the
+scan outputs are held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In
+     - Out
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``scan_in[0]`` (south 1)
+     - ``scan_out[0]`` (south 2)
+     - 2,195
+     - 6
+   * - 1
+     - ``scan_in[1]`` (south 5)
+     - ``scan_out[1]`` (south 6)
+     - 2,196
+     - 6
+   * - 2
+     - ``scan_in[2]`` (south 11)
+     - ``scan_out[2]`` (south 12)
+     - 2,195
+     - 4
+   * - 3
+     - ``scan_in[3]`` (south 15)
+     - ``scan_out[3]`` (south 16)
+     - 2,196
+     - 3
+
+The chains were stitched by location after placement, so the order of the
+flops in each chain is that of the netlist (``bwp_chip.v``), from each
+``scan_in`` pin through the flops' ``SCD`` inputs to its ``scan_out`` pin
+(r05). To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
+and clock ``clk`` at up to 25 MHz (40 ns). Apply ``scan_in`` 2 to 16 ns
+after each rising edge of ``clk`` at the pins. ``scan_out`` settles within
+24 ns of each rising edge and holds until the next one.
+``scan_en`` low with ``test_mode`` high is the capture cycle. A flush of
+256 bits passed through every chain in simulation of the netlist (r05). The
+spare cells are outside the chains.
+
+Board load and drive
+--------------------
+
+Timing at sign-off assumed the following at the pins. Check your board
+against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - Inputs, clocks included
+     - Driven as by the kit's ``sg13g2_buf_4`` cell
+   * - Outputs
+     - 5 pF each, on a 16 mA output cell. Sign-off holds a board load to
+       the range of the output cell's delay tables, which reach 15 pF.
+   * - Input delays
+     - ``pix_*`` 0 to 4.5 ns after ``pix_clk``; ``scan_in`` 0 to 4.25 ns
+       after ``clk`` in functional timing and 2 to 16 ns in shift
+   * - Output delays
+     - Output bus -1.0 to 7.7 ns against ``out_clk``; ``alarm`` 0 to
+       5.02 ns against ``clk``, two cycles; ``scan_out`` 0 to 16 ns in shift
+   * - ``rst_n``
+     - Asynchronous, bounded to 8.5 ns inside the chip
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power of the workload, typical corner
+     - 107.5 mW: 53.2 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
+     - r05, sign-off run ``clean2``
+   * - Idle (lines stopped, clocks running)
+     - 8.6 mW, of which 4.4 mW standard cells (8.2% of the workload's)
+     - r05, own check ``own-idle-power``
+   * - Static IR drop at the workload's power
+     - ``VDD`` 0.861% (10.3 mV), ``VSS`` 0.637% (7.65 mV), limit 1.6%
+     - r05, sign-off run ``clean2``
+
+At 1.2 V the workload takes about 86 mA on ``VDD`` (the cells and macros),
+about 14 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
+pads and leaves out the pads' own current. ``IOVDD`` feeds no logic cell or
+macro, so it was not analysed. Glitch power is not counted, since the
+activity comes from a simulation without cell delays.
+
+Spare cells
+-----------
+
+The core holds 108 spare-cell groups for later metal-only ECOs, no core
+point farther than 186.7 um from a group's centre against a limit of 200 um
+(r05). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_inv_2`` and ``sg13g2_buf_2``, one ``sg13g2_dfrbp_1`` flop and two
+``sg13g2_tielo`` cells. Every gate input, and the flop's ``D`` and
+``RESET_B``, is tied low by a tie cell of its own group, and every output is
+open. The flops' clock comes from a small tree of its own on the output
+unit's clock gate, so a spare flop is clocked by ``clk`` whenever that unit
+runs. The spare flops are plain flops without a scan input and sit outside
+the scan chains, so a spare flop that an ECO uses is not scanned, and the
+chain lengths above do not change.
+
+A metal-only ECO keeps every base layer: the wells, ``Activ``, ``GatPoly``,
+the implants and ``Cont``, so the cells and their contacts stay where they
+are. It changes only the wiring on ``Metal1`` to ``Metal5`` and ``Via1`` to
+``Via4``: it cuts a spare's inputs off their tie net, connects them and its
+output to the nets of the change, and leaves the cells' own ``Metal1`` as
+drawn. The power grid on ``TopMetal1`` and ``TopMetal2`` and the seal ring
+stay, and the metal fill is drawn again on the changed layers.
+
+``make views`` writes the map from the final database
+(``scripts/spare_map.py``): ``build/views/bwp_chip.spares.csv`` lists every
+spare cell with its group, the group's centre, its place, its state (free
+or used), how each input is tied and what each output drives. The committed
+copy is ``doc/spare_map.csv``.
+
+.. figure:: ../runs/spare_map.png
+   :width: 90%
+
+   Spare-cell groups (red) over the die of run r05, with the core (grey),
+   the SRAM macros (blue), the pad cells and bond pads (brown) and a
+   200 um circle round each group's centre (green).
+
+.. include:: spare_map.rst
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/views/`` from the final
+database, and ``make views-check`` reads each back (run r09). The release
+note lists them with their checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+     - Read by
+   * - ``bwp_chip.gds``
+     - The sealed, filled layout, with the pad cells and SRAMs merged
+     - Mask making, the package team
+   * - ``bwp_chip.lef``
+     - Abstract of the die: its outline, every pin at its bond pad, and the
+       obstructions
+     - A placer, in a larger design or a package tool
+   * - ``bwp_chip.v``
+     - Netlist of the final layout, without filler cells
+     - Timing analysis, simulation
+   * - ``bwp_chip.slow_1p08V_125C.lib``, ``typ_1p20V_25C``,
+       ``fast_1p32V_m40C``
+     - Timing models of the chip at its pins in the ``func`` mode, at the
+       slow corner with maximum RC, typical with nominal and fast with
+       minimum RC
+     - Timing analysis of the board or a larger design
+   * - ``bwp_chip.spef``
+     - Extraction of the final layout with the kit's one set of rules
+     - Timing analysis of the netlist
+   * - ``bwp_chip.func.sdc``, ``bwp_chip.shift.sdc``
+     - Constraints of the functional and scan shift modes
+     - Timing analysis
+   * - ``bwp_chip.pins.csv``
+     - Pin list
+     - The package and board teams
+   * - ``bwp_chip.spares.csv``
+     - Spare-cell map
+     - Whoever plans a metal ECO
+
+The kit gives one set of extraction rules that sign-off reads, and it is
+nominal, so there is one SPEF. Sign-off times the slow corner with every capacitance of that
+extraction times 1.12 and the fast corner times 0.88, and the timing
+models were built the same way. To time a corner as sign-off does, read a
+copy of the SPEF whose ``*C_UNIT 1 PF`` line reads ``*C_UNIT 1.12 PF`` or
+``*C_UNIT 0.88 PF``. With these and the SDC, timing of the netlist gave
+sign-off's slack at every corner in both modes (run r09).
+
+Read the timing models with the ``func`` SDC, derates included. A model
+folds the paths behind each pin into arcs, so it cannot remove the clock
+reconvergence pessimism of the branch that the output flops share with the
+``out_clk`` divider. Its slack at the pins is up to 0.27 ns below
+sign-off's at the slow corner, and never above it. For scan shift, time the
+netlist with the SPEF and the ``shift`` SDC.
+
+Pin list
+--------
+
+.. include:: pin_list.rst
+   :start-after: Every pad, with the centre
