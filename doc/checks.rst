@@ -144,6 +144,12 @@ the fill. It failed there: ``func`` setup at the slow corner fell from
 +0.116 to -0.296 ns, on a column-update path whose ``and4_2`` drives a net
 that the fill took from 0.41 to 0.52 pF.
 
+The sign-off command cannot stand in for this check. Its extraction leaves
+a DEF's ``FILLS`` section out, and it reads the fill only as the wires of a
+special net, in which form its placement check fails on every cell under a
+fill wire (run r08). Timed that way on r05, sign-off lost 0.075 ns of
+``func`` setup at the slow corner, and this check 0.070 ns.
+
 Simulation models
 -----------------
 

@@ -79,6 +79,19 @@ $(R)/reports/%_fill.spef: $(R)/%.def $(R)/%_fill_shapes.txt flow/extract.tcl $(C
 	    > $(R)/logs/extract_$*_fill.log 2>&1 || { tail -20 $(R)/logs/extract_$*_fill.log; exit 1; }
 	@grep -E '^Fill ' $(R)/logs/extract_$*_fill.log | tr '\n' ' '; echo
 
+# Final DEF with the GDS's metal fill as one grounded special net
+# Sign-off's extraction reads fill only in this form, and its placement check
+# then fails on the cells under the fill, so the flow does not hand this DEF
+# on. It repeats the comparison of timing with and without fill. The filled
+# DEF comes after the GDS, whose stream fills around the DEF it reads.
+FILLED_DEF ?= $(R)/final_filled.def
+
+$(FILLED_DEF): $(R)/final.def $(R)/final_fill_shapes.txt flow/fill_def.py
+	$(PYTHON_EXE) flow/fill_def.py $< $(R)/final_fill_shapes.txt --form special --output $@
+
+.PHONY: filled-def
+filled-def: $(FILLED_DEF)
+
 # The kit's DRC on the GDS
 # A look at the GDS alone, not the sign-off run: the main rules and the
 # density rules took 45 minutes on 8 threads. The extra rules take over an
