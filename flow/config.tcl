@@ -21,8 +21,11 @@ set threads [flow_env FLOW_THREADS 8]
 set pdk [file join [flow_env PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
 set platform [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
 
-# The layout uses the open flow platform's technology, cell and pad views,
-# which sign-off reads too; the memories' views come from the kit.
+# The layout uses the open flow platform's technology, cell and pad views
+# and its cell timing, which sign-off reads too; the pads' and memories'
+# timing and the memories' views come from the kit. The kit's own cell
+# timing is a later revision that read about 0.25 ns more setup delay on
+# the worst paths than sign-off.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set io_lef $platform/lef/sg13g2_io.lef
@@ -52,7 +55,7 @@ proc read_views {} {
 }
 
 set slow_libs [list \
-    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach master $sram_masters {
     lappend slow_libs $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
@@ -227,7 +230,7 @@ set spare_sample_step 10.0
 # on placement estimates, so the tree stage keeps some in hand.
 set shift_sdc_file [flow_env FLOW_SHIFT_SDC constraints/shift.sdc]
 set fast_libs [list \
-    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend fast_libs $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
@@ -315,7 +318,7 @@ set corner_names(slow) slow_1p08V_125C
 set corner_names(typ) typ_1p20V_25C
 set corner_names(fast) fast_1p32V_m40C
 set typ_libs [list \
-    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $sram_masters {
     lappend typ_libs $pdk/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
