@@ -61,7 +61,7 @@ $(R)/4_pdn.inputs: $(R)/3_scan.odb $(CONFIG) flow/pdn.tcl FORCE
 $(R)/4_pdn.odb: $(R)/4_pdn.inputs
 	$(call run_stage,4_pdn,pdn)
 
-$(R)/5_place.inputs: $(R)/4_pdn.odb $(CONFIG) flow/place.tcl $(FLOW_SDC) FORCE
+$(R)/5_place.inputs: $(R)/4_pdn.odb $(CONFIG) flow/place.tcl flow/reset_tree.tcl $(FLOW_SDC) FORCE
 	$(inputs_hash)
 $(R)/5_place.odb: $(R)/5_place.inputs
 	$(call run_stage,5_place,place)

@@ -81,6 +81,20 @@ timing-cts: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(
 timing-final: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/final_$(corner)_$(mode).rpt))
 timing-fill: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/final_fill_$(corner)_$(mode).rpt))
 
+# Reset trees of the final layout in func, one corner a session
+# The report fails on a tree deeper than the limit, a buffer that repair
+# added to it, a net over the fanout limit or negative recovery or removal.
+$(R)/reports/reset_final_%_func.rpt: $(R)/final.odb $(R)/reports/final.spef flow/reset_report.tcl $(CONFIG) $(FLOW_SDC)
+	@mkdir -p $(R)/reports $(R)/logs
+	@echo "reset trees: final at the $* corner in func, log in $(R)/logs/reset_final_$*_func.log"
+	@FLOW_REPORT_STAGE=final FLOW_REPORT_CORNER=$* FLOW_REPORT_MODE=func \
+	    $(PNR) -exit flow/reset_report.tcl > $(R)/logs/reset_final_$*_func.log 2>&1 \
+	    || { tail -20 $(R)/logs/reset_final_$*_func.log; exit 1; }
+	@grep -E 'tree from|release edge|slack .* at|^reset trees' $@
+
+.PHONY: reset-report
+reset-report: $(foreach corner,$(REPORT_CORNERS),$(R)/reports/reset_final_$(corner)_func.rpt)
+
 # Routed layout picture
 $(ROUTE_PICTURE): $(R)/final.def flow/picture.tcl
 	@mkdir -p $(dir $@) $(R)/logs

@@ -202,6 +202,19 @@ set setup_margin 0.0
 # Share of each layer kept back for detailed routing in the overflow estimate
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Reset trees
+# Each synchronized reset is buffered by a tree of its own before repair,
+# with at most eight loads a net, as the Liberty's fanout limit binds. A
+# buffer takes the first cell whose load limit (pF) covers its net, about
+# a tenth of the cell's max capacitance.
+set reset_trees {
+    core  u_core.u_clk_rst.u_core_rst_mux.u_cell
+    pixel u_core.u_clk_rst.u_pixel_rst_mux.u_cell
+}
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_2 0.06 sg13g2_buf_4 0.12 sg13g2_buf_8 0.25 sg13g2_buf_16 0.5}
+set reset_tree_max_depth 6
+
 # Spare cells
 # Groups stand along the long edges of every macro, which puts them in the
 # strips and on both sides of each channel, and on a square grid over the

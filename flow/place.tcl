@@ -335,6 +335,9 @@ foreach line $chain_report {
 }
 close $chain_file
 
+# Buffer the synchronized resets
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # Legalize and repair
 estimate_parasitics -placement
 repair_design
