@@ -57,7 +57,7 @@ equiv: $(EQUIV_NETLIST) | $(SYNTH_DIR)/bwp_chip.v
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)/equiv.log"
-	$(SYNTH_TOOL) ref --top bwp_chip $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
+	$(SYNTH_TOOL) ref --top bwp_chip --names slang $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
 	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES) tools/eqcheck/pads.v \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	awk '/^[ \t]*(bondpad_70x70|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)) /{skip=1} !skip{print} skip&&/\);/{skip=0}' \
