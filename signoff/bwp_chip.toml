@@ -104,8 +104,8 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 # Status and handshake flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_fe_decode.clear_done"]
-reason = "core ready after the memory clear, a level into the pixel domain's synchronizer"
+from = ["u_core.u_fe_decode.core_ready"]
+reason = "core ready after the memory clear, a level into the pixel domain's synchronizer; the register is clear_done in the RTL and takes the name of the port core_ready that it drives"
 
 [[crossing]]
 scheme = "synchroniser"
