@@ -163,7 +163,7 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r05 (commit eb2f97c, from ``make signoff`` in a
+On the final layout of run r10 (commit ca40379, from ``make signoff`` in a
 clean checkout) every check passed.
 
 .. list-table::
@@ -175,22 +175,26 @@ clean checkout) every check passed.
    * - Plan
      - Passed
    * - Utilization
-     - 51.30%
+     - 51.16%
    * - Clock gating
      - 93.7%, 8,233 of 8,782 flip-flops. The 508 of the pixel domain trace back to
        the test clock mux and 41 to the free ``clk``.
    * - Idle power
-     - 8.2%, 4.366 mW against 53.165 mW of standard-cell power
+     - 8.1%, 4.358 mW against 53.495 mW of standard-cell power
    * - Spares
      - 186.7 um from the farthest core point, 108 groups
    * - TopMetal2
-     - Passed
+     - No space under 5 um. The closest pair beside a wide line is 5.000 um
+       apart, at (1459.7, 2587.7) um in the DEF and at (232.5, 1694.9) um
+       in the GDS with the pad cells.
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
    * - Timing after fill
-     - ``func`` setup +0.182 ns at slow (+0.252 ns without fill), hold
-       +0.136 ns at fast
+     - ``func`` setup +0.167 ns at slow (+0.277 ns without fill), hold
+       +0.143 ns at fast
    * - Reset outputs
      - Passed
    * - Scan flush
      - Passed, chains of 2,195, 2,196, 2,195 and 2,196 flip-flops
+   * - Pin list
+     - Passed, the committed list matches all 78 pads

@@ -110,3 +110,52 @@ each finding. Bench runs are runs of the top-level testbench
      - A full-width thin region eight lines high has 8,136 windows, and its deficit from 16-bit weights needs up to 29 bits.
      - The interface specification fixes the record layout, the deficit scaling and saturation at all ones.
      - Bench ``windows`` (case ``saturate``), and the model's unit tests.
+
+Closure findings
+----------------
+
+A reading of the routed design of run r05 against the requirements, before
+closure, found the items below. Each was fixed at its cause or is listed
+with its reason, and the last column names the run or test that shows the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - C1
+     - The outline at RTL freeze was not one of the locked limits.
+     - The limits hold the goal ``die_area_um2`` of at most 8,526,400 um2, the 2,920 um square die, which did not grow.
+     - Sign-off ``lock`` and ``goals`` in the closure run (r10).
+   * - C2
+     - Mutants: 24 of 30 caught against 26, with four survivors in classes that sign-off sets aside or proves.
+     - ``patience = 10`` was tried, and a bench run that runs the label store dry was added. Survivors that no pin, register read or assertion can show keep their argument in the pending row, which starts with 'tool:'.
+     - Runs mut5 and mutbench1. The proofs kept their 20 s CPU limit under ``patience``, so the four stay undecided. Bench ``exhaust`` catches the control mutant of ``run_no_label`` (control draw 20 of 20).
+   * - C3
+     - The labeler was listed under ``[[retimed]]``, since the comparison with the RTL paired none of 1,483 of its registers by name.
+     - Synthesis names the bits of unpacked arrays over the whole array, as the comparison does, and the listing is gone.
+     - Sign-off run rtl3: ``rtl`` and ``equiv`` pass with every register paired. The 219 compare points that rest on random runs are multiplier and divider results outside the labeler.
+   * - C4
+     - Sign-off timed the final DEF without the metal fill.
+     - None in sign-off. Its extraction leaves a DEF's ``FILLS`` out, and the fill as a special net fails its placement check, so ``own-fill-timing`` stays as the stand-in.
+     - Run r08 on the r05 layout, and ``own-fill-timing`` in the closure run.
+   * - C5
+     - The core reset was a chain of about 60 rebuffer cells, 39 deep.
+     - The placement stage builds each synchronized reset as a tree by recursive bisection, eight loads a net, and keeps its nets from later repair.
+     - Run r06 and ``make reset-report`` in the closure run: core tree 5 deep, pixel tree 3.
+   * - C6
+     - The plan's floorplan drawing and the placed arrangement disagreed.
+     - The plan now draws the arrangement that is built, with the reason from the data flow, since holding the old one failed setup on the global routes.
+     - Run r07: -1.619 ns held against +0.385 ns free, at global route.
+   * - C7
+     - Several targets in the README had "passed" in place of a figure.
+     - The README gives the static drop per rail and at 1.25 times the power, the TopMetal2 count and closest pair, and every figure with its run and commit.
+     - The README's table, from the closure run r10.
+   * - C8
+     - The flow repaired against the kit's later cell timing while sign-off read the platform's, so its reports read 0.25 ns more setup delay than sign-off's.
+     - The flow reads the cell timing that sign-off reads.
+     - Sign-off run r06b: flow and sign-off within 2 ps in ``func`` setup and hold.

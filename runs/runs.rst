@@ -73,3 +73,53 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 51.3%
      - 57,034 placed
+   * - :doc:`r06_reset_tree`
+     - ccc09b8
+     - Routed, planned reset trees, the flow on sign-off's cell timing (sign-off runs r06b and record5)
+     - +0.279
+     - 0.00
+     - +0.143
+     - 4,826 edges at global route, none over full capacity
+     - 0 router
+     - 51.2%
+     - 56,556 placed
+   * - :doc:`r07_floorplan`
+     - 6513bd5
+     - Global route, the plan's arrangement held by fences against the free placement
+     - -1.619 held, +0.385 free (flow's reports)
+     - 
+     - 
+     - 6,410 edges held, 4,520 free, at placement
+     - not run
+     - 
+     - 42,245 synthesized
+   * - :doc:`r08_fill_in_def`
+     - eb2f97c layout
+     - Sign-off timing of the r05 DEF with the fill in the DEF
+     - +0.432 with grounded fill, +0.507 without
+     - 0.00
+     - +0.147
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r09_handoff_views`
+     - eb2f97c layout
+     - Hand-off views of r05 read back and timed against sign-off run clean2
+     - +0.507
+     - 
+     - +0.140
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r10_closure`
+     - ca40379
+     - ``make signoff`` from a clean checkout (sign-off run clean4)
+     - +0.279
+     - 0.00
+     - +0.143
+     - 4,826 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 51.16%
+     - 56,556 placed
