@@ -11,8 +11,8 @@ test program, or if you place the chip in a larger design. What the chip
 does at its ports is specified in the interface specification, which these
 notes follow.
 
-Figures marked r05 come from the final database of run r05 and its
-sign-off run ``clean2``, and the closure run replaces them.
+Figures marked r10 come from the final database of the closure run r10
+(the layout of commit ca40379) and from its sign-off run ``clean4``.
 
 Pads and bond pads
 ------------------
@@ -140,8 +140,8 @@ Clocks
 
 ``clk`` must not run slower than ``pix_clk``, or the pixel FIFO of 16
 words can overflow, because the core takes one pair in each ``clk`` cycle.
-The pixel port had these slacks at its pins (r05, from timing of the
-netlist in run r09, which gives sign-off's slack):
+The pixel port had these slacks at its pins (r10, sign-off run
+``clean4``, and the same in timing of the hand-off netlist):
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +150,14 @@ netlist in run r09, which gives sign-off's slack):
      - Setup (ns)
      - Hold (ns)
    * - slow (1.08 V, 125 C)
-     - +1.093
-     - +2.321
+     - +1.160
+     - +2.252
    * - typical (1.2 V, 25 C)
-     - +2.669
-     - +1.432
+     - +2.704
+     - +1.401
    * - fast (1.32 V, -40 C)
-     - +3.543
-     - +0.965
+     - +3.553
+     - +0.970
 
 Output bus
 ----------
@@ -168,7 +168,8 @@ divider, and hold each word for a whole ``out_clk`` period. Capture them on
 the next rising edge of ``out_clk``. Timing assumed a receiver that needs
 the data 7.7 ns before that edge (its setup time and the board's skew
 between ``out_clk`` and the data) and holds for 1.0 ns after it. At
-sign-off the pins met this with the following slack (r05):
+sign-off the pins met this with the following slack (r10, sign-off run
+``clean4``):
 
 .. list-table::
    :header-rows: 1
@@ -179,20 +180,20 @@ sign-off the pins met this with the following slack (r05):
      - Hold slack (ns)
      - Data held after the edge (ns)
    * - slow
-     - +2.323
-     - 10.02
-     - +3.498
-     - 4.50
+     - +2.381
+     - 10.08
+     - +3.392
+     - 4.39
    * - typical
-     - +4.853
-     - 12.55
-     - +1.616
-     - 2.62
+     - +4.900
+     - 12.60
+     - +1.579
+     - 2.58
    * - fast
-     - +6.207
-     - 13.91
-     - +0.641
-     - 1.64
+     - +6.198
+     - 13.90
+     - +0.655
+     - 1.66
 
 The packets, their order and their headers are given in the interface
 specification (Output port). ``out_data`` is zero while ``out_valid`` is
@@ -205,8 +206,9 @@ Alarm
 of a pair that completes a thin window (19 cycles in the alarm latency
 test), and stays high for at least eight ``clk`` cycles. Synchronize it in
 the receiver. Timing gives it two ``clk`` cycles less 5.02 ns from its
-launching edge to the pin, and it met that with +4.337 ns at the slow corner
-(r05, run r09). It is low in reset and while no window is thin.
+launching edge to the pin, and it met that with +3.569 ns at the slow
+corner (r10, sign-off run ``clean4``). It is low in reset and while no
+window is thin.
 
 Configuration packets
 ---------------------
@@ -273,18 +275,18 @@ scan outputs are held low.
      - ``scan_in[3]`` (south 15)
      - ``scan_out[3]`` (south 16)
      - 2,196
-     - 3
+     - 4
 
 The chains were stitched by location after placement, so the order of the
 flops in each chain is that of the netlist (``bwp_chip.v``), from each
 ``scan_in`` pin through the flops' ``SCD`` inputs to its ``scan_out`` pin
-(r05). To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
+(r10). To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
 and clock ``clk`` at up to 25 MHz (40 ns). Apply ``scan_in`` 2 to 16 ns
 after each rising edge of ``clk`` at the pins. ``scan_out`` settles within
 24 ns of each rising edge and holds until the next one.
 ``scan_en`` low with ``test_mode`` high is the capture cycle. A flush of
-256 bits passed through every chain in simulation of the netlist (r05). The
-spare cells are outside the chains.
+256 bits passed through every chain in simulation of the netlist (r10, own
+check ``own-scan-flush``). The spare cells are outside the chains.
 
 Board load and drive
 --------------------
@@ -321,14 +323,14 @@ Power and IR drop
      - Value
      - Run
    * - Power of the workload, typical corner
-     - 107.5 mW: 53.2 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
-     - r05, sign-off run ``clean2``
+     - 107.8 mW: 53.5 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
+     - r10, sign-off run ``clean4``
    * - Idle (lines stopped, clocks running)
-     - 8.6 mW, of which 4.4 mW standard cells (8.2% of the workload's)
-     - r05, own check ``own-idle-power``
+     - 8.6 mW, of which 4.4 mW standard cells (8.1% of the workload's)
+     - r10, own check ``own-idle-power``
    * - Static IR drop at the workload's power
-     - ``VDD`` 0.861% (10.3 mV), ``VSS`` 0.637% (7.65 mV), limit 1.6%
-     - r05, sign-off run ``clean2``
+     - ``VDD`` 0.884% (10.6 mV), ``VSS`` 0.643% (7.72 mV), limit 1.6%
+     - r10, sign-off run ``clean4``
 
 At 1.2 V the workload takes about 86 mA on ``VDD`` (the cells and macros),
 about 14 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
@@ -341,7 +343,7 @@ Spare cells
 
 The core holds 108 spare-cell groups for later metal-only ECOs, no core
 point farther than 186.7 um from a group's centre against a limit of 200 um
-(r05). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+(r10). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_inv_2`` and ``sg13g2_buf_2``, one ``sg13g2_dfrbp_1`` flop and two
 ``sg13g2_tielo`` cells. Every gate input, and the flop's ``D`` and
 ``RESET_B``, is tied low by a tie cell of its own group, and every output is
@@ -368,7 +370,7 @@ copy is ``doc/spare_map.csv``.
 .. figure:: ../runs/spare_map.png
    :width: 90%
 
-   Spare-cell groups (red) over the die of run r05, with the core (grey),
+   Spare-cell groups (red) over the die of run r10, with the core (grey),
    the SRAM macros (blue), the pad cells and bond pads (brown) and a
    200 um circle round each group's centre (green).
 
@@ -378,8 +380,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views/`` from the final
-database, and ``make views-check`` reads each back (run r09). The release
-note lists them with their checksums.
+database, and ``make views-check`` reads each back (run r09, and on r10
+against sign-off run ``clean4``). The release note lists them with their
+checksums.
 
 .. list-table::
    :header-rows: 1
@@ -419,17 +422,20 @@ note lists them with their checksums.
 The kit gives one set of extraction rules that sign-off reads, and it is
 nominal, so there is one SPEF. Sign-off times the slow corner with every capacitance of that
 extraction times 1.12 and the fast corner times 0.88, and the timing
-models were built the same way. To time a corner as sign-off does, read a
-copy of the SPEF whose ``*C_UNIT 1 PF`` line reads ``*C_UNIT 1.12 PF`` or
+models were built the same way, with the standard-cell timing that
+sign-off reads. To time a corner as sign-off does, read a copy of the SPEF
+whose ``*C_UNIT 1 PF`` line reads ``*C_UNIT 1.12 PF`` or
 ``*C_UNIT 0.88 PF``. With these and the SDC, timing of the netlist gave
-sign-off's slack at every corner in both modes (run r09).
+sign-off's slack at every corner in both modes (r10, sign-off run
+``clean4``).
 
 Read the timing models with the ``func`` SDC, derates included. A model
 folds the paths behind each pin into arcs, so it cannot remove the clock
 reconvergence pessimism of the branch that the output flops share with the
-``out_clk`` divider. Its slack at the pins is up to 0.27 ns below
-sign-off's at the slow corner, and never above it. For scan shift, time the
-netlist with the SPEF and the ``shift`` SDC.
+``out_clk`` divider. Its output slack is up to 0.21 ns below sign-off's
+at the slow corner and never above it, and its input slack is within
+0.01 ns of sign-off's (r10). For scan shift, time the netlist with the SPEF
+and the ``shift`` SDC.
 
 Pin list
 --------

@@ -6,10 +6,13 @@ filled GDS with its pin list and spare-cell map to the package and board
 teams, and the hand-off views to chip integration. The integration notes
 tell you how to use each view.
 
-This note is a draft built from the final database of run r05, which is
-not signed off. The closure run replaces the views, and
-``make views release-note`` then writes the tables below afresh from the
-build folder and the sign-off report.
+The views below come from the final database of run r10, a ``make
+signoff`` in a clean checkout of commit ca40379. That run ended with
+SIGNOFF OPEN, with the mutant bar as its one open item, so the design is
+not signed off. ``signoff run --release`` on the same database (run
+``release1``) ended with SIGNOFF FAIL on the mutant bar alone.
+``make views release-note`` writes the tables below afresh from the build
+folder and the sign-off report.
 
 Views
 -----
@@ -29,8 +32,8 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
      - SHA-256
    * - ``bwp_chip.gds``
      - Sealed and filled layout
-     - 149.3 MB
-     - ``55382a6d2f905e4b2c929a00e280c0d44c2c855fafd6242fc8647409e0ea0424``
+     - 152.4 MB
+     - ``081cd9165aa300ddb3861d67bf741b3a87e284e8ae8a91e667eb71fc05212ce7``
    * - ``bwp_chip.lef``
      - Abstract for placement
      - 31.2 kB
@@ -38,23 +41,23 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.v``
      - Netlist of the final layout, without filler cells
      - 7.4 MB
-     - ``b904b50bb4f43b172ed0acbee03ce1103777d68c1f6624b2dde17e7047922ee7``
+     - ``68b67ec44185c7529745bb0d3e6a26e033c02a1eb810ed652ea26b803b5fb6ce``
    * - ``bwp_chip.slow_1p08V_125C.lib``
      - Timing model, slow corner, maximum RC
-     - 132.6 kB
-     - ``c9c74089dcf2689b9a58f39b6983063f8d47f175fb5b9477398eaedb6ca5a3db``
+     - 132.5 kB
+     - ``ccbea4b65b9d1ac825f3203c0a8a2f41acbc36c3a7c01921f5c639baa1c99882``
    * - ``bwp_chip.typ_1p20V_25C.lib``
      - Timing model, typical corner, nominal RC
-     - 131.4 kB
-     - ``540f93f9362948575d999001a779f5d35e5576b0290745384e67195268f00280``
+     - 131.5 kB
+     - ``eeea454a2c4876800920be8697bfc4823b60989fb5c510acfd200602b8bfb649``
    * - ``bwp_chip.fast_1p32V_m40C.lib``
      - Timing model, fast corner, minimum RC
      - 131.4 kB
-     - ``09d362ebfdf0e01fcb95eb692df0c93baa7e2746cc53b43677ba53b7d80b5685``
+     - ``4fc4981e58bcf9448b40c6564c1b7a2479c70735a50d1d792a0886fd1b23b803``
    * - ``bwp_chip.spef``
      - Extraction with the kit's one set of rules (nominal)
-     - 70.9 MB
-     - ``768d6a34eff926030f78b4fb1ed018504f4409b57a32dea1116a20f0e2a1f8c2``
+     - 73.5 MB
+     - ``6e15742185fa06d43724232a9a91563f5aa208eebbbd41afb8ae254a06b1e67e``
    * - ``bwp_chip.func.sdc``
      - Constraints, functional mode
      - 4.4 kB
@@ -70,7 +73,7 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.spares.csv``
      - Spare-cell map
      - 147.1 kB
-     - ``7dd2b228ab7daf3a6527cdbad6d7ef7077b0ffb461e143d54f55443be09d6621``
+     - ``4f0a44e25e0d7a71ebca456f11d92a1a91953aebf19ac324d450b2f2432f4b81``
 
 .. end views
 
@@ -79,14 +82,15 @@ Build
 
 .. begin provenance (written by scripts/release_note.py)
 
-The views were built by ``make views`` from the final database of run r05 (final DEF SHA-256 ``6e75cd210c05eeb8``). The whole sign-off run clean2 (sign-off 1.6d) gave the verdict SIGNOFF OPEN. It checked this final DEF. Its GDS has another checksum than the GDS in the views, so the GDS must be streamed once more from the same DEF and checked before it is released.
+The views were built by ``make views`` from the final database of run r10 (final DEF SHA-256 ``ca3a1114c9bfd0c5``). The whole sign-off run clean4 (sign-off 1.6d) gave the verdict SIGNOFF OPEN. It checked this final DEF. It checked this GDS.
 
 .. end provenance
 
-``make views-check`` reads the views back (run r09): the placer reads the
-LEF and the netlist, timing analysis of the netlist with the SPEF gives
-sign-off's slack at every corner in both modes, and the timing models are
-pessimistic at the pins by 0.02 to 0.27 ns, never optimistic.
+``make views-check`` read these views back against the report of
+``clean4``: the placer reads the LEF and the netlist, timing analysis of
+the netlist with the SPEF gives sign-off's slack at every corner in both
+modes, and the timing models' output slacks are up to 0.20 ns lower than
+sign-off's, their input slacks within 0.01 ns of it.
 
 Open items
 ----------
@@ -101,25 +105,26 @@ Items that the sign-off pending list holds:
    * - Item
      - Reason
    * - ``bwp_chip:mutants:all``
-     - tool: 24 of 30 caught (80%) against 85% (run mut4, sign-off 1.6d). Four survivors fall in classes that the command sets aside or proves by its own rules but, as its help allows on a large design, did not decide: u_log_ram1 read enable stuck at 1 (reads that no output uses), enable_log stuck at 1 (a power-saving enable), and scan_en stuck at 1 and test_mode stuck at 0 at the test enable cell (show only when a clock gate test pin rises, which [[inserted]] holds at 0). Two the pins cannot show: the log clear address bit 6 inverted (the clear still writes every address) and cap_lval never reset (overwritten before use). The pixel reset bypass survivor is caught since the interface specification fixes the port's opening after a late pix_clk start.
+     - tool: 24 of 30 caught (80%) against 85% (runs mut5 and mutbench1, sign-off 1.6d). Four survivors fall in classes that the command sets aside or proves by its own rules, but their proofs end without an answer under a 20 s CPU limit, the same in run mut4 and in run mut5 with patience = 10, which does not reach that limit: u_log_ram1 read enable stuck at 1 (reads that no output uses), enable_log stuck at 1 (a power-saving enable), and scan_en stuck at 1 at its pad and test_mode stuck at 0 at the test enable cell (show only when a clock gate test pin rises, which [[inserted]] holds at 0; bench runs with test_mode high and scan_en low or high gave the same pins with and without them). Two no input can show: the log clear address bit 6 inverted (the clear still writes every address while the port accepts no word) and cap_lval never reset (resampled on every pix_clk edge before the port can open).
 
 .. end pending
 
 Items of the hand-off itself:
 
-* The layout flow and the timing models use the standard-cell Liberty files
-  of the kit's reference folder (revision 0.1.4), while sign-off reads the
-  flow platform's copies (revision 0.1.3). On the same netlist, SPEF and
-  SDC, setup slack at the slow corner in ``func`` is +0.253 ns with the
-  kit's files and +0.507 ns with sign-off's (run r09). The models are
-  therefore more pessimistic than sign-off, and the flow and sign-off
-  should read one set.
-* The GDS of run r05 was streamed again after sign-off run ``clean2``, and
-  its checksum differs from the GDS that ``clean2`` checked in 4,422 bytes
-  of its 149 MB, beginning with the dates of the library header. The release
-  run must check the GDS that is handed on.
-* The interface specification calls the signal pads 1.2 V CMOS. The pads
-  are the kit's 3.3 V I/O cells, whose pad side swings to ``IOVDD``, as the
-  integration notes state.
+* The layout flow, the timing models and sign-off read the flow
+  platform's standard-cell timing (revision 0.1.3). The kit ships a later
+  revision (0.1.4), which read about 0.25 ns more setup delay on the worst
+  paths (run r09) and which synthesis still reads.
+* Timing after fill rests on the own check ``own-fill-timing`` (``func``
+  setup +0.167 ns at slow with the fill as grounded wires), since sign-off
+  cannot time the fill from the DEF (run r08).
+* The layout tool's repair estimates crosstalk that could move 23 nets of
+  the core reset tree by up to 0.76 of the supply (run r06). It was not
+  analysed further, and sign-off checks no crosstalk.
+* The checksum of the GDS is that of the file that run ``clean4`` checked.
+  A GDS streamed again from the same DEF differs in the dates of its
+  library header.
 * The timing models are of the ``func`` mode. For scan shift, time the
   netlist with the SPEF and the ``shift`` SDC.
+* The release commit differs from commit ca40379 in records and documents
+  only. ``make signoff`` was not run again from a clean checkout of it.
