@@ -163,7 +163,7 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r10 (commit ca40379, from ``make signoff`` in a
+On the final layout of run r10 (commit 1bbd1e9, from ``make signoff`` in a
 clean checkout) every check passed.
 
 .. list-table::

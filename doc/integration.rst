@@ -12,7 +12,7 @@ does at its ports is specified in the interface specification, which these
 notes follow.
 
 Figures marked r10 come from the final database of the closure run r10
-(the layout of commit ca40379) and from its sign-off run ``clean4``.
+(the layout of commit 1bbd1e9) and from its sign-off run ``clean4``.
 
 Pads and bond pads
 ------------------

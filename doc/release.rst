@@ -7,7 +7,7 @@ teams, and the hand-off views to chip integration. The integration notes
 tell you how to use each view.
 
 The views below come from the final database of run r10, a ``make
-signoff`` in a clean checkout of commit ca40379. That run ended with
+signoff`` in a clean checkout of commit 1bbd1e9. That run ended with
 SIGNOFF OPEN, with the mutant bar as its one open item, so the design is
 not signed off. ``signoff run --release`` on the same database (run
 ``release1``) ended with SIGNOFF FAIL on the mutant bar alone.
@@ -126,5 +126,5 @@ Items of the hand-off itself:
   library header.
 * The timing models are of the ``func`` mode. For scan shift, time the
   netlist with the SPEF and the ``shift`` SDC.
-* The release commit differs from commit ca40379 in records and documents
+* The release commit differs from commit 1bbd1e9 in records and documents
   only. ``make signoff`` was not run again from a clean checkout of it.

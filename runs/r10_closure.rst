@@ -1,7 +1,7 @@
 Closure: sign-off from a clean checkout of the final layout
 ===========================================================
 
-Run r10 is ``make signoff`` from a fresh clone of commit ca40379, with an
+Run r10 is ``make signoff`` from a fresh clone of commit 1bbd1e9, with an
 empty build folder. Against run r05 it holds these changes: synthesis names
 the bits of unpacked arrays over the whole array, so every register pairs
 with the RTL by name and the labeler's ``[[retimed]]`` listing is gone; the
@@ -16,7 +16,8 @@ stopped when ``crossings`` failed. The synthesized register that drives the
 core-ready crossing now takes the name of the port it drives
 (``core_ready`` for ``clear_done``), and the crossing entry still named
 ``clear_done``. Commit ca40379 names it ``core_ready`` (run ``cross2``
-passed). In the clone of ca40379 the first ``make signoff`` built
+passed), and commit 1bbd1e9 adds the spare map and pictures of the
+layout. In the clone of 1bbd1e9 the first ``make signoff`` built
 everything but stopped at the sign-off step, whose out folder held files
 that a process of the stopped run had written. With that folder removed,
 ``make signoff`` ran again in the same clone, found every stage up to date
@@ -124,7 +125,7 @@ Against run clean2
 
    * - Figure
      - clean2 (r05, 6a0c5e7)
-     - clean4 (r10, ca40379)
+     - clean4 (r10, 1bbd1e9)
    * - ``func`` setup, slow (ns)
      - +0.507
      - +0.279

@@ -114,7 +114,7 @@ cells and macros over the core.
      - 
      - 
    * - :doc:`r10_closure`
-     - ca40379
+     - 1bbd1e9
      - ``make signoff`` from a clean checkout (sign-off run clean4)
      - +0.279
      - 0.00

@@ -11,13 +11,13 @@ It has 78 pads and 12 SRAM macros.
 
 ![Chip layout](runs/final.png)
 
-The picture is the final GDS of run r10 (commit ca40379): the seal ring,
+The picture is the final GDS of run r10 (commit 1bbd1e9): the seal ring,
 the pad ring with its bond pads, the history macros at the top, the
 calibration and log row under them, the labeler's memory in the middle, the
 column-record macros at the bottom left and the power mesh over the core.
 
 **State: routed, filled and sealed; not signed off.** `make signoff` from a clean checkout of commit
-ca40379 (run r10, sign-off run clean4) ends with SIGNOFF OPEN: every check
+1bbd1e9 (run r10, sign-off run clean4) ends with SIGNOFF OPEN: every check
 of the sign-off command passes but the mutant bar, which is open with a
 'tool:' row, and every one of the project's eleven own checks passes,
 timing after fill included. Since the verdict is not SIGNOFF PASS, the
@@ -37,28 +37,28 @@ in its commit.
 ## Targets and results
 
 Every figure below comes from run r10: the sign-off run clean4 of `make
-signoff` in a clean checkout of commit ca40379, and the project's own
+signoff` in a clean checkout of commit 1bbd1e9, and the project's own
 checks of the same run, unless its row names another run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.279 ns setup slack in `func` (`hist_captured[32]` to `out_data[52]`); +3.421 ns in `shift` (40 ns), a reset recovery from `rst_n` | r10, clean4, ca40379 |
-| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.143 ns at fast (`base_word[9]` to the log RAM's data input) | r10, clean4, ca40379 |
-| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r10, clean4, ca40379 |
-| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, ca40379 |
+| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.279 ns setup slack in `func` (`hist_captured[32]` to `out_data[52]`); +3.421 ns in `shift` (40 ns), a reset recovery from `rst_n` | r10, clean4, 1bbd1e9 |
+| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.143 ns at fast (`base_word[9]` to the log RAM's data input) | r10, clean4, 1bbd1e9 |
+| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r10, clean4, 1bbd1e9 |
+| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, 1bbd1e9 |
 | Labeler merge | One cycle | One cycle, by design | |
-| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,902 synthesized logic cells at `MAX_RUNS` = 12 (42,213 cells as sign-off counts them); 56,556 placed cells without fill | r10, clean4, ca40379 |
-| Clock gating | At least 90% of flops behind gates | 93.7% of 8,782 | r10 own checks, ca40379 |
-| Idle power | At most 15% of the workload's standard-cell power | 8.1% (4.36 mW against 53.50 mW) | r10 own checks, ca40379 |
-| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.16% | r10, clean4 and own checks, ca40379 |
-| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r10, clean4 and own checks, ca40379 |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.884% (10.6 mV), `VSS` 0.643% (7.72 mV) at 107.8 mW; at 1.25 times that power 1.105% and 0.804%, against 2% | r10, clean4, ca40379 |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um; closest pair 5.000 um, at (1459.7, 2587.7) um in the DEF and at (232.5, 1694.9) um in the GDS with the pad cells | r10 own checks, ca40379 |
-| Spare cells | No core point farther than 200 um from a group | 186.7 um, 108 groups | r10 own checks, ca40379 |
-| Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, 256-bit flush clean in each | r10 own checks, ca40379 |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's main, extra and density rules) 0 violations, and LVS clean over 241,631 instances; with the fill extracted as grounded wires, `func` setup +0.167 ns at slow and hold +0.143 ns at fast in the flow's reports | r10, clean4 and own checks, ca40379 |
-| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.4% of branches | r10, clean4, ca40379 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 100% (20 of 20); open | r10, clean4, ca40379 |
+| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,902 synthesized logic cells at `MAX_RUNS` = 12 (42,213 cells as sign-off counts them); 56,556 placed cells without fill | r10, clean4, 1bbd1e9 |
+| Clock gating | At least 90% of flops behind gates | 93.7% of 8,782 | r10 own checks, 1bbd1e9 |
+| Idle power | At most 15% of the workload's standard-cell power | 8.1% (4.36 mW against 53.50 mW) | r10 own checks, 1bbd1e9 |
+| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.16% | r10, clean4 and own checks, 1bbd1e9 |
+| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r10, clean4 and own checks, 1bbd1e9 |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.884% (10.6 mV), `VSS` 0.643% (7.72 mV) at 107.8 mW; at 1.25 times that power 1.105% and 0.804%, against 2% | r10, clean4, 1bbd1e9 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um; closest pair 5.000 um, at (1459.7, 2587.7) um in the DEF and at (232.5, 1694.9) um in the GDS with the pad cells | r10 own checks, 1bbd1e9 |
+| Spare cells | No core point farther than 200 um from a group | 186.7 um, 108 groups | r10 own checks, 1bbd1e9 |
+| Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, 256-bit flush clean in each | r10 own checks, 1bbd1e9 |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's main, extra and density rules) 0 violations, and LVS clean over 241,631 instances; with the fill extracted as grounded wires, `func` setup +0.167 ns at slow and hold +0.143 ns at fast in the flow's reports | r10, clean4 and own checks, 1bbd1e9 |
+| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.4% of branches | r10, clean4, 1bbd1e9 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 100% (20 of 20); open | r10, clean4, 1bbd1e9 |
 
 The static drop is a linear analysis, so at 1.25 times the workload's power
 it is 1.25 times the figure above.
@@ -86,7 +86,7 @@ it is 1.25 times the figure above.
 - `signoff run --release` on the release database (run release1) ends
   with SIGNOFF FAIL on the mutant bar alone, since nothing may stay open at
   a release. Every other check passes there.
-- The release commit differs from commit ca40379 of the closure run in
+- The release commit differs from commit 1bbd1e9 of the closure run in
   records and documents only; `make signoff` was not run again from a
   clean checkout of it.
 - The labeler needs line ends at least 64 core cycles apart, as the
