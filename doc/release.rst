@@ -126,5 +126,8 @@ Items of the hand-off itself:
   library header.
 * The timing models are of the ``func`` mode. For scan shift, time the
   netlist with the SPEF and the ``shift`` SDC.
-* The release commit differs from commit 1bbd1e9 in records and documents
-  only. ``make signoff`` was not run again from a clean checkout of it.
+* ``make signoff`` from a clean checkout of the release commit 87eb2bd
+  (sign-off run ``rel1``) rebuilt the same final DEF and gave the same
+  figures and verdict as run r10. The GDS it streamed differs only in the
+  dates of its header, and the checksum above is that of the GDS that
+  ``clean4`` checked.

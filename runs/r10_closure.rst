@@ -225,6 +225,25 @@ What failed or went unchecked
 - The layout tool's repair estimates crosstalk that could move 23 nets of
   the core reset tree by up to 0.76 of the supply (run r06). Sign-off
   checks no crosstalk, and the estimate was not checked otherwise.
-- The stricter antenna deck of the sign-off notes was not run on this GDS.
-  It found no marker on r05's.
-- ``make signoff`` was not run again at the commit that records this run.
+- The stricter antenna deck of the sign-off notes, in which a diode counts
+  only on the gate's own net, ran by hand and outside ``make`` on the GDS
+  that ``clean4`` checked (39 minutes) and found no marker.
+
+Reproduction at the release commit
+----------------------------------
+
+``make signoff`` ran once more from a fresh clone of commit 87eb2bd, which
+holds this record's figures in the README, the integration notes and the
+release note (sign-off run ``rel1``, 92 minutes in all). Synthesis and
+every layout stage gave the same final DEF, byte for byte (SHA-256
+``ca3a1114c9bfd0c5``), and all 100 figures of its report equal those of
+``clean4`` but the time of the RTL simulation. The re-streamed GDS differs
+only in the dates of its header. The own checks passed 11 of 11.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 702 s
+   PASS  lvs          27 of 27 items passed, 1857 s
+   PASS  drc          3 of 3 items passed, 4024 s
+   SIGNOFF OPEN bwp_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+   own checks: 11 passed, 0 failed

@@ -23,7 +23,10 @@ of the sign-off command passes but the mutant bar, which is open with a
 timing after fill included. Since the verdict is not SIGNOFF PASS, the
 design is not signed off: 24 of 30 mutants are caught against a bar of 26,
 and four of the six survivors lie in classes that the sign-off command
-sets aside or proves but leaves undecided on this design.
+sets aside or proves but leaves undecided on this design. A second `make
+signoff` from a clean checkout of the release commit 87eb2bd, which
+differs from 1bbd1e9 in records and documents only (sign-off run rel1),
+rebuilt the same final DEF and gave the same figures and verdict.
 
 ## RTL freeze
 
@@ -86,9 +89,6 @@ it is 1.25 times the figure above.
 - `signoff run --release` on the release database (run release1) ends
   with SIGNOFF FAIL on the mutant bar alone, since nothing may stay open at
   a release. Every other check passes there.
-- The release commit differs from commit 1bbd1e9 of the closure run in
-  records and documents only; `make signoff` was not run again from a
-  clean checkout of it.
 - The labeler needs line ends at least 64 core cycles apart, as the
   interface specification states, so dense very short lines are not
   specified.
