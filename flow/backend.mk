@@ -64,7 +64,7 @@ route: $(R)/final.odb
 # final_fill times the final database on the extraction with the metal fill.
 report_db = $(if $(filter final_fill,$(1)),final,$(1))
 define timing_report
-$(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(call report_db,$(1)).odb flow/report.tcl $(CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+$(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(call report_db,$(1)).odb flow/report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
     $(if $(filter final final_fill,$(1)),$(R)/reports/$(1).spef)
 	@mkdir -p $(R)/reports $(R)/logs
 	@echo "timing: $(1) at the $(2) corner in $(3), log in $(R)/logs/report_$(1)_$(2)_$(3).log"
@@ -84,7 +84,7 @@ timing-fill: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$
 # Reset trees of the final layout in func, one corner a session
 # The report fails on a tree deeper than the limit, a buffer that repair
 # added to it, a net over the fanout limit or negative recovery or removal.
-$(R)/reports/reset_final_%_func.rpt: $(R)/final.odb $(R)/reports/final.spef flow/reset_report.tcl $(CONFIG) $(FLOW_SDC)
+$(R)/reports/reset_final_%_func.rpt: $(R)/final.odb $(R)/reports/final.spef flow/reset_report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC)
 	@mkdir -p $(R)/reports $(R)/logs
 	@echo "reset trees: final at the $* corner in func, log in $(R)/logs/reset_final_$*_func.log"
 	@FLOW_REPORT_STAGE=final FLOW_REPORT_CORNER=$* FLOW_REPORT_MODE=func \

@@ -12,29 +12,10 @@ set name ${stage}_${corner}_$mode
 set folder $results/reports
 file mkdir $folder
 
-# Read the design at one corner in one mode
-foreach lib [set ${corner}_libs] {
-    read_liberty $lib
-}
-read_db $results/$database.odb
-set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
-source $rc_file
-set block [ord::get_db_block]
-
-# Read the wires
-# A placed stage is timed on estimates. A routed one reads the nominal
-# extraction of its DEF, with the capacitance scaled for the corner.
-if {[design_is_routed]} {
-    set spef $folder/${stage}_$corner.spef
-    if {![file exists $folder/$stage.spef]} {
-        error "report: no extraction $folder/$stage.spef for the routed stage $stage"
-    }
-    scale_spef $folder/$stage.spef $corner $spef
-    read_spef $spef
-} else {
-    estimate_parasitics -placement
-}
+# Read the design and its wires
+set extraction $folder/$stage.spef
+set scaled_spef $folder/${stage}_$corner.spef
+source [file join [file dirname [info script]] report_design.tcl]
 
 # Average some values
 proc mean {values} {

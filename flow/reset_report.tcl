@@ -10,27 +10,11 @@ set folder [flow_env FLOW_REPORT_FOLDER $results/reports]
 set name reset_${stage}_${corner}_$mode
 file mkdir $folder
 
-# Read the design at one corner in one mode
-foreach lib [set ${corner}_libs] {
-    read_liberty $lib
-}
-read_db $results/$stage.odb
-set ::clock_tree_built 1
-read_sdc [expr {$mode eq "func" ? $sdc_file : $shift_sdc_file}]
-source $rc_file
-set block [ord::get_db_block]
-
-# Read the wires
-if {[design_is_routed]} {
-    if {![file exists $results/reports/$stage.spef]} {
-        error "reset report: no extraction $results/reports/$stage.spef for the routed stage $stage"
-    }
-    set spef $folder/${name}.spef
-    scale_spef $results/reports/$stage.spef $corner $spef
-    read_spef $spef
-} else {
-    estimate_parasitics -placement
-}
+# Read the design and its wires
+set database $stage
+set extraction $results/reports/$stage.spef
+set scaled_spef $folder/${name}.spef
+source [file join [file dirname [info script]] report_design.tcl]
 
 set report [open $folder/$name.rpt w]
 
