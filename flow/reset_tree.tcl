@@ -26,7 +26,7 @@ proc split_groups {items groups} {
 # Take the buffers off a reset net
 # Timing-driven placement buffers the reset nets as chains, so these are
 # taken out and every sink goes back on the mux output.
-proc remove_buffers {root_net} {
+proc unbuffer_net {root_net} {
     set buffers {}
     set sinks {}
     set nets [list $root_net]
@@ -69,7 +69,7 @@ proc build_reset_tree {name mux_name} {
         error "no reset mux $mux_name"
     }
     set root_net [[$mux findITerm X] getNet]
-    set removed [remove_buffers $root_net]
+    set removed [unbuffer_net $root_net]
     set items {}
     foreach iterm [$root_net getITerms] {
         if {[$iterm isInputSignal]} {
