@@ -247,3 +247,12 @@ only in the dates of its header. The own checks passed 11 of 11.
    PASS  drc          3 of 3 items passed, 4024 s
    SIGNOFF OPEN bwp_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
    own checks: 11 passed, 0 failed
+
+Two later commits change flow scripts without changing what they build:
+ee60ab8 moves the reading of the design and wires, which the timing and
+reset-tree reports both held, into one script, and 5557964 renames the
+reset tree's unbuffering proc, which had shadowed the layout tool's own
+``remove_buffers``. Rebuilt in the working copy from placement on, the
+final DEF is the same, byte for byte, and every timing, fill and reset
+report equals the clean run's. ``make signoff`` was not run from a clean
+checkout of them.
