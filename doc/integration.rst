@@ -437,6 +437,62 @@ at the slow corner and never above it, and its input slack is within
 0.01 ns of sign-off's (r10). For scan shift, time the netlist with the SPEF
 and the ``shift`` SDC.
 
+Kit views
+---------
+
+Synthesis, every layout stage and sign-off time the chip with the same
+Liberty files of the IHP SG13G2 kit: the standard cells
+(``sg13g2_stdcell``, revision 0.1.4), the pads (``sg13g2_io``) and the
+four SRAMs (``sg13g2_sram``), at the slow, typical and fast corners. The
+sign-off configuration names the cell and SRAM files under each corner and
+memory, and the sign-off command's timing scripts read exactly those files
+(``set ::so::libs`` in ``timing/MODE/CORNER/sta.tcl`` of its run folder,
+seen in run r11). Synthesis reads the slow corner only.
+
+The open flow platform carries older copies of some of these views. Its
+standard-cell Liberty is revision 0.1.3, about 0.25 ns faster on the worst
+paths, and is read by no step. Its SRAM Liberty for the 512 x 64 and
+64 x 64 memories differs from the kit's in one line, a maximum capacitance
+written in farads as a string, so the kit's is read.
+
+The physical views come from the platform, for every step that reads
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Against the kit's copy
+   * - Technology LEF
+     - Floorplan, grid, placement, routing, extraction, sign-off
+     - The platform's file adds a wire extension on Metal2, gives TopMetal1
+       a 2.28 um pitch (the kit's 3.28 um) and names its own via rules
+       between TopMetal1 and TopMetal2. It leaves out the kit's wide-wire
+       spacing table for TopMetal2, whose 5 um rule the DRC deck and the
+       project's TopMetal2 check hold. The power grid and the tracks were
+       built on this file.
+   * - Cell LEF
+     - Every layout stage, sign-off
+     - Differs only in the bus bit characters (``<>`` against ``[]``),
+       which no cell pin uses.
+   * - Pad LEF
+     - Floorplan, pad ring, sign-off
+     - The platform's file gives the corner cell the pad rows' site, where
+       the kit's has a corner site, and its pad cells and I/O fillers
+       block Metal3 to TopMetal1 over 80 by 178 um, where the kit's block a
+       strip 1 to 2 um wide. The larger blockage keeps core wiring out of
+       the pad ring.
+   * - Cell and pad GDS
+     - GDS merge, DRC, LVS
+     - Identical files.
+   * - Cell CDL
+     - LVS
+     - Every one of the 84 cells has the same pins, devices and device
+       sizes. Device names, their order and the number format differ.
+
+The SRAMs' LEF, GDS and CDL come from the kit.
+
 Pin list
 --------
 

@@ -21,11 +21,10 @@ set threads [flow_env FLOW_THREADS 8]
 set pdk [file join [flow_env PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
 set platform [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
 
-# The layout uses the open flow platform's technology, cell and pad views
-# and its cell timing, which sign-off reads too; the pads' and memories'
-# timing and the memories' views come from the kit. The kit's own cell
-# timing is a later revision that read about 0.25 ns more setup delay on
-# the worst paths than sign-off.
+# The layout uses the open flow platform's technology, cell and pad views,
+# which sign-off reads too, and the kit's timing of cells, pads and
+# memories at every corner. The platform's copy of the cell timing is an
+# earlier revision, about 0.25 ns faster on the worst paths.
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set io_lef $platform/lef/sg13g2_io.lef
@@ -55,7 +54,7 @@ proc read_views {} {
 }
 
 set slow_libs [list \
-    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
 foreach master $sram_masters {
     lappend slow_libs $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
@@ -243,7 +242,7 @@ set spare_sample_step 10.0
 # on placement estimates, so the tree stage keeps some in hand.
 set shift_sdc_file [flow_env FLOW_SHIFT_SDC constraints/shift.sdc]
 set fast_libs [list \
-    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach master $sram_masters {
     lappend fast_libs $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
@@ -331,7 +330,7 @@ set corner_names(slow) slow_1p08V_125C
 set corner_names(typ) typ_1p20V_25C
 set corner_names(fast) fast_1p32V_m40C
 set typ_libs [list \
-    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $pdk/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $sram_masters {
     lappend typ_libs $pdk/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
