@@ -1,12 +1,69 @@
 # Reset trees
 
-# Split located items into a number of groups
-# Items are {object x y}. A set is cut across its longer side, in shares
-# that fill whole groups, so that no group takes more than the fanout.
+# Find a macro that stands between items above and below it
+# Signal wires cross a macro only along Metal5, so a net with loads on both
+# sides of one detours round its end. The macro that overlaps the items'
+# span the most is returned as its lower and upper edge, or nothing.
+proc blocking_macro {items} {
+    global reset_tree_macros
+    set xs [lmap item $items {lindex $item 1}]
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set high_x [tcl::mathfunc::max {*}$xs]
+    set best {}
+    set best_overlap 0
+    foreach box $reset_tree_macros {
+        lassign $box x1 y1 x2 y2
+        set overlap [expr {min($x2, $high_x) - max($x1, $low_x)}]
+        if {$overlap <= $best_overlap} {
+            continue
+        }
+        set below 0
+        set above 0
+        foreach item $items {
+            lassign $item object x y
+            if {$x >= $x1 && $x <= $x2} {
+                if {$y < $y1} {
+                    incr below
+                } elseif {$y > $y2} {
+                    incr above
+                }
+            }
+        }
+        if {$below && $above} {
+            set best [list $y1 $y2]
+            set best_overlap $overlap
+        }
+    }
+    return $best
+}
+
+# Split located items into groups of at most the fanout
+# Items are {object x y}. A set that a macro divides is first cut along
+# that macro, each side into as many groups as it needs. Otherwise the set
+# is cut across its longer side, in shares that fill whole groups.
 proc split_groups {items groups} {
     global reset_tree_fanout
     if {$groups == 1} {
         return [list $items]
+    }
+    set macro [blocking_macro $items]
+    if {$macro ne ""} {
+        set cut [expr {([lindex $macro 0] + [lindex $macro 1]) / 2}]
+        set low {}
+        set high {}
+        foreach item $items {
+            if {[lindex $item 2] < $cut} {
+                lappend low $item
+            } else {
+                lappend high $item
+            }
+        }
+        set result {}
+        foreach side [list $low $high] {
+            set side_groups [expr {([llength $side] + $reset_tree_fanout - 1) / $reset_tree_fanout}]
+            lappend result {*}[split_groups $side $side_groups]
+        }
+        return $result
     }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
@@ -86,9 +143,11 @@ proc build_reset_tree {name mux_name} {
             error "the $name reset tree needs more than $reset_tree_max_depth levels"
         }
         set groups [expr {([llength $items] + $reset_tree_fanout - 1) / $reset_tree_fanout}]
+        set split [split_groups $items $groups]
+        set groups [llength $split]
         set next {}
         set sizes {}
-        foreach group [split_groups $items $groups] {
+        foreach group $split {
             set buffer_name ${name}_reset_${level}_[llength $next]
             set buffer [odb::dbInst_create $block $master $buffer_name]
             # A net named like its driver reads as open in sign-off's extraction
@@ -127,6 +186,13 @@ proc build_reset_tree {name mux_name} {
 }
 
 # Build the trees
+set reset_tree_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend reset_tree_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set reset_nets {}
 set reset_buffers {}
 set reset_summaries {}
