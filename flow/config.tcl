@@ -308,18 +308,19 @@ proc scale_spef {nominal corner scaled} {
 # The rows take fill cells only, since the kit's decap cells break the
 # Metal1 spacing rule M1.b. Global routing stops the run on any overflow,
 # and on setup slack below the limit after its repair, so that no detailed
-# route starts on a layout that cannot close. Extracted wires read about
-# 0.1 ns worse in setup than the global routes, and hold into the SRAMs
-# loses up to 0.1 ns between them, so repair on the global routes keeps
-# margins for both. Repair on the extracted wires keeps a smaller one.
+# route starts on a layout that cannot close. On the kit's current cell
+# timing, extracted wires read 0.1 to 0.4 ns worse in setup than the global
+# routes, and hold into the SRAMs loses up to 0.1 ns between them, so
+# repair on the global routes keeps margins for both. Repair on the
+# extracted wires keeps a smaller one.
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_setup_margin 0.2
+set route_setup_margin 0.35
 set route_hold_margin 0.15
 set route_setup_limit -0.05
 set route_repair_rounds 3
-set finish_setup_margin 0.1
+set finish_setup_margin 0.15
 
 # Hand-off views
 # Each corner's views come from a session that loads that corner alone, and
