@@ -117,6 +117,11 @@ check:
 -include flow/backend.mk
 -include flow/release.mk
 -include scripts/checks.mk
+-include tools/layout.mk
+
+# Proofs of the mutants that the sign-off leaves undecided
+include tools/mutants.mk
+include formal/mutants.mk
 
 # Whole sign-off from a clean checkout: every stage, the GDS and views, the
 # timing with the GDS's metal fill, the sign-off command in both modes at

@@ -96,6 +96,30 @@ Checks
        centre and size
      - No difference
      - ``pin_list.py --check``
+   * - ``own-reset-tree``
+     - Depth and loads of each reset tree, walked from its mux on the final
+       database, buffers that are not the tree's own, and recovery and
+       removal slack at the slow and fast corners (``make reset-report``)
+     - At most 6 buffers deep, 8 loads a net, no other buffer, no negative
+       slack
+     - ``flow/reset_report.tcl``
+   * - ``own-reset-crosstalk``
+     - Nets ahead of set and reset pins that the router's repair estimates
+       switching neighbours could flip, on the final database with the
+       metal fill extracted as grounded wires, at the slow corner (``make
+       reset-crosstalk``). The repair names only its worst net, so each
+       named net's wires are taken out of the session and the estimate runs
+       again, which lists every flagged net with its figure, driver, loads
+       and wire.
+     - No flagged net
+     - ``tools/reset_crosstalk.tcl``
+   * - ``own-mutant-proofs``
+     - Proofs of the four mutants that the sign-off command leaves
+       undecided, each against the original RTL, with controls that must
+       differ (``make mutant-proofs``, described in
+       ``doc/mutant_proofs.rst``)
+     - Every job decided, as expected
+     - ``formal/``, ``tools/mutants.mk``
 
 Utilization
 -----------

@@ -10,7 +10,8 @@ OWN_THREADS ?= 4
 FINAL_REPORTS ?= build/flow/reports
 
 OWN_CHECKS := own-plan own-utilization own-clock-gating own-topmetal2 own-spares own-clock-slew \
-              own-fill-timing own-reset-outputs own-scan-flush own-idle-power own-pin-list
+              own-fill-timing own-reset-outputs own-scan-flush own-idle-power own-pin-list \
+              own-reset-tree own-reset-crosstalk own-mutant-proofs
 
 # Stop with a clear message when a layout file is missing
 define own_need
@@ -66,6 +67,20 @@ own-clock-slew:
 # The reports come from make timing-final timing-fill
 own-fill-timing:
 	python3 scripts/check_fill_timing.py $(FINAL_REPORTS)
+
+# Depth, fanout and recovery of the reset trees, and the router's crosstalk
+# estimate on their nets, both on the final layout
+own-reset-tree:
+	$(call own_need,$(R)/final.odb,reset trees)
+	$(MAKE) --no-print-directory reset-report
+
+own-reset-crosstalk:
+	$(call own_need,$(R)/final.odb,reset crosstalk)
+	$(MAKE) --no-print-directory reset-crosstalk
+
+# Decided proofs of the mutants that the sign-off leaves undecided
+own-mutant-proofs:
+	$(MAKE) --no-print-directory -j2 mutant-proofs
 
 # The simulation itself runs on the team simulator, through tools/
 own-reset-outputs:
