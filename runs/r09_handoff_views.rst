@@ -133,7 +133,7 @@ own-pin-list`` failed:
 .. code-block:: text
 
    pin list: u_pad_out_data_3: bond_x_um is '2805.000' in build/try/pin_list_wrong.csv, '2815.000' in the layout
-   pin list: FAIL, 1 difference between the committed pin list and /work/main/build/flow_r05/final.def; rerun make views and copy the pin list into doc/ if the layout is right
+   pin list: FAIL, 1 difference between the committed pin list and build/flow_r05/final.def; rerun make views and copy the pin list into doc/ if the layout is right
 
 Not checked
 -----------
