@@ -159,3 +159,38 @@ result.
      - The flow repaired against the kit's later cell timing while sign-off read the platform's, so its reports read 0.25 ns more setup delay than sign-off's.
      - The flow reads the cell timing that sign-off reads.
      - Sign-off run r06b: flow and sign-off within 2 ps in ``func`` setup and hold.
+
+Release 1.0.1 findings
+----------------------
+
+A reading of release 1.0 as the chip team that takes the hand-off found
+the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - D1
+     - The flow and sign-off timed the chip on the platform's older copy of the standard-cell Liberty (revision 0.1.3), and sign-off read the platform's Liberty of two SRAMs, while synthesis read the kit's current views.
+     - Every step reads the kit's cell, pad and SRAM Liberty at every corner, and the repairs keep more setup margin on the global and the routed wires.
+     - Sign-off run ``t_kit_r10``: the r10 layout misses ``func`` setup by 0.041 ns on the current views. Run r11: no endpoint fails, ``func`` setup +0.273 ns at slow, hold +0.091 ns at fast (sign-off run ``record7``).
+   * - D2
+     - The router's repair estimated that switching neighbours could flip 23 nets of the core reset tree by up to 0.76 of the supply.
+     - The reset trees' groups are cut along the macros that divide their loads, which ended the detours round the macros' ends. Non-default rules, split top drivers and repeaters were tried and left out.
+     - ``make reset-crosstalk`` (own check ``own-reset-crosstalk``): 19 flagged nets on r10, 3 on r11 (the root net at 0.77 and two upper branches at 0.64 and 0.63), listed with their cause in run r11. ``make reset-report``: both trees within 6 levels and 8 loads a net.
+   * - D3
+     - Four mutant survivors stay undecided, since the sign-off command's proofs run out of a fixed CPU limit.
+     - ``make mutant-proofs`` decides each against the original RTL, on the equivalence checker or with SymbiYosys, with control mutants that must differ. The pending row stays until the command decides.
+     - Run r11 (own check ``own-mutant-proofs``): none of the four changes an output with ``test_mode`` and ``scan_en`` at 0, in 68 s.
+   * - D4
+     - The new placement ended the free ``clk`` branch of scan chain 0 on the core reset synchronizer's first stage, so a lockup latch took its output as data, and sign-off ``crossings`` failed.
+     - The routed repair takes each synchronizer's first stage off the lockup latches, by trading its chain place with the flop before it (``flow/scan_eco.tcl``).
+     - Sign-off run ``full2`` failed ``crossings`` before the change; run r11 passes it, and ``own-scan-flush`` passes on all four chains.
+   * - D5
+     - A log excerpt of the r09 record gave a path of the build machine.
+     - The excerpt gives the path from the repository.
+     - ``runs/r09_handoff_views.rst``.

@@ -11,8 +11,9 @@ test program, or if you place the chip in a larger design. What the chip
 does at its ports is specified in the interface specification, which these
 notes follow.
 
-Figures marked r10 come from the final database of the closure run r10
-(the layout of commit 1bbd1e9) and from its sign-off run ``clean4``.
+Figures marked r11 come from the final database of run r11 (the layout
+of commit ed4f491, release 1.0.1) and from its sign-off runs ``record7``
+and ``full2``.
 
 Pads and bond pads
 ------------------
@@ -140,8 +141,8 @@ Clocks
 
 ``clk`` must not run slower than ``pix_clk``, or the pixel FIFO of 16
 words can overflow, because the core takes one pair in each ``clk`` cycle.
-The pixel port had these slacks at its pins (r10, sign-off run
-``clean4``, and the same in timing of the hand-off netlist):
+The pixel port had these slacks at its pins (r11, in timing of the final
+netlist with the extraction that sign-off makes):
 
 .. list-table::
    :header-rows: 1
@@ -150,14 +151,14 @@ The pixel port had these slacks at its pins (r10, sign-off run
      - Setup (ns)
      - Hold (ns)
    * - slow (1.08 V, 125 C)
-     - +1.160
-     - +2.252
+     - +1.086
+     - +0.886
    * - typical (1.2 V, 25 C)
-     - +2.704
-     - +1.401
+     - +2.651
+     - +0.533
    * - fast (1.32 V, -40 C)
-     - +3.553
-     - +0.970
+     - +3.527
+     - +0.353
 
 Output bus
 ----------
@@ -168,8 +169,8 @@ divider, and hold each word for a whole ``out_clk`` period. Capture them on
 the next rising edge of ``out_clk``. Timing assumed a receiver that needs
 the data 7.7 ns before that edge (its setup time and the board's skew
 between ``out_clk`` and the data) and holds for 1.0 ns after it. At
-sign-off the pins met this with the following slack (r10, sign-off run
-``clean4``):
+sign-off the pins met this with the following slack (r11, in timing of
+the final netlist with the extraction that sign-off makes):
 
 .. list-table::
    :header-rows: 1
@@ -180,20 +181,20 @@ sign-off the pins met this with the following slack (r10, sign-off run
      - Hold slack (ns)
      - Data held after the edge (ns)
    * - slow
-     - +2.381
-     - 10.08
-     - +3.392
-     - 4.39
+     - +2.164
+     - 9.86
+     - +3.359
+     - 4.36
    * - typical
-     - +4.900
-     - 12.60
-     - +1.579
-     - 2.58
+     - +4.745
+     - 12.45
+     - +1.567
+     - 2.57
    * - fast
-     - +6.198
-     - 13.90
-     - +0.655
-     - 1.66
+     - +6.106
+     - 13.81
+     - +0.636
+     - 1.64
 
 The packets, their order and their headers are given in the interface
 specification (Output port). ``out_data`` is zero while ``out_valid`` is
@@ -206,8 +207,8 @@ Alarm
 of a pair that completes a thin window (19 cycles in the alarm latency
 test), and stays high for at least eight ``clk`` cycles. Synchronize it in
 the receiver. Timing gives it two ``clk`` cycles less 5.02 ns from its
-launching edge to the pin, and it met that with +3.569 ns at the slow
-corner (r10, sign-off run ``clean4``). It is low in reset and while no
+launching edge to the pin, and it met that with +2.769 ns at the slow
+corner (r11). It is low in reset and while no
 window is thin.
 
 Configuration packets
@@ -280,12 +281,12 @@ scan outputs are held low.
 The chains were stitched by location after placement, so the order of the
 flops in each chain is that of the netlist (``bwp_chip.v``), from each
 ``scan_in`` pin through the flops' ``SCD`` inputs to its ``scan_out`` pin
-(r10). To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
+(r11). To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
 and clock ``clk`` at up to 25 MHz (40 ns). Apply ``scan_in`` 2 to 16 ns
 after each rising edge of ``clk`` at the pins. ``scan_out`` settles within
 24 ns of each rising edge and holds until the next one.
 ``scan_en`` low with ``test_mode`` high is the capture cycle. A flush of
-256 bits passed through every chain in simulation of the netlist (r10, own
+256 bits passed through every chain in simulation of the netlist (r11, own
 check ``own-scan-flush``). The spare cells are outside the chains.
 
 Board load and drive
@@ -323,14 +324,14 @@ Power and IR drop
      - Value
      - Run
    * - Power of the workload, typical corner
-     - 107.8 mW: 53.5 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
-     - r10, sign-off run ``clean4``
+     - 108.3 mW: 53.9 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
+     - r11, sign-off run ``record7``
    * - Idle (lines stopped, clocks running)
-     - 8.6 mW, of which 4.4 mW standard cells (8.1% of the workload's)
-     - r10, own check ``own-idle-power``
+     - 8.1 mW, of which 3.9 mW standard cells (7.3% of the workload's)
+     - r11, own check ``own-idle-power``
    * - Static IR drop at the workload's power
-     - ``VDD`` 0.884% (10.6 mV), ``VSS`` 0.643% (7.72 mV), limit 1.6%
-     - r10, sign-off run ``clean4``
+     - ``VDD`` 0.888% (10.7 mV), ``VSS`` 0.654% (7.85 mV), limit 1.6%
+     - r11, sign-off run ``full2``
 
 At 1.2 V the workload takes about 86 mA on ``VDD`` (the cells and macros),
 about 14 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
@@ -343,7 +344,7 @@ Spare cells
 
 The core holds 108 spare-cell groups for later metal-only ECOs, no core
 point farther than 186.7 um from a group's centre against a limit of 200 um
-(r10). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+(r11). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_inv_2`` and ``sg13g2_buf_2``, one ``sg13g2_dfrbp_1`` flop and two
 ``sg13g2_tielo`` cells. Every gate input, and the flop's ``D`` and
 ``RESET_B``, is tied low by a tie cell of its own group, and every output is
@@ -370,7 +371,7 @@ copy is ``doc/spare_map.csv``.
 .. figure:: ../runs/spare_map.png
    :width: 90%
 
-   Spare-cell groups (red) over the die of run r10, with the core (grey),
+   Spare-cell groups (red) over the die of run r11, with the core (grey),
    the SRAM macros (blue), the pad cells and bond pads (brown) and a
    200 um circle round each group's centre (green).
 
@@ -380,8 +381,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views/`` from the final
-database, and ``make views-check`` reads each back (run r09, and on r10
-against sign-off run ``clean4``). The release note lists them with their
+database, and ``make views-check`` reads each back (run r09, and on r11
+against sign-off run ``record7``). The release note lists them with their
 checksums.
 
 .. list-table::
@@ -422,19 +423,19 @@ checksums.
 The kit gives one set of extraction rules that sign-off reads, and it is
 nominal, so there is one SPEF. Sign-off times the slow corner with every capacitance of that
 extraction times 1.12 and the fast corner times 0.88, and the timing
-models were built the same way, with the standard-cell timing that
-sign-off reads. To time a corner as sign-off does, read a copy of the SPEF
+models were built the same way, with the kit's cell, pad and SRAM
+timing that sign-off reads. To time a corner as sign-off does, read a copy of the SPEF
 whose ``*C_UNIT 1 PF`` line reads ``*C_UNIT 1.12 PF`` or
 ``*C_UNIT 0.88 PF``. With these and the SDC, timing of the netlist gave
-sign-off's slack at every corner in both modes (r10, sign-off run
-``clean4``).
+sign-off's slack at every corner in both modes (r11, sign-off run
+``record7``).
 
 Read the timing models with the ``func`` SDC, derates included. A model
 folds the paths behind each pin into arcs, so it cannot remove the clock
 reconvergence pessimism of the branch that the output flops share with the
-``out_clk`` divider. Its output slack is up to 0.21 ns below sign-off's
+``out_clk`` divider. Its output slack is up to 0.28 ns below sign-off's
 at the slow corner and never above it, and its input slack is within
-0.01 ns of sign-off's (r10). For scan shift, time the netlist with the SPEF
+0.01 ns of sign-off's (r11). For scan shift, time the netlist with the SPEF
 and the ``shift`` SDC.
 
 Kit views

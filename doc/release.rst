@@ -1,18 +1,48 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 of the Tekapo-BWP processor (``bwp_chip``) hands the sealed,
+Release 1.0.1 of the Tekapo-BWP processor (``bwp_chip``) hands the sealed,
 filled GDS with its pin list and spare-cell map to the package and board
 teams, and the hand-off views to chip integration. The integration notes
-tell you how to use each view.
+tell you how to use each view. The RTL is that of release 1.0.
 
-The views below come from the final database of run r10, a ``make
-signoff`` in a clean checkout of commit 1bbd1e9. That run ended with
-SIGNOFF OPEN, with the mutant bar as its one open item, so the design is
-not signed off. ``signoff run --release`` on the same database (run
-``release1``) ended with SIGNOFF FAIL on the mutant bar alone.
-``make views release-note`` writes the tables below afresh from the build
-folder and the sign-off report.
+The views below come from the final database of run r11. The whole
+sign-off run on it ended with SIGNOFF OPEN, with the mutant bar as its one
+open item, so the design is not signed off. ``signoff run --release`` on
+the same database (run ``release2``) ended with SIGNOFF FAIL on the mutant
+bar alone. ``make views release-note`` writes the tables below afresh from
+the build folder and the sign-off report.
+
+Changes from 1.0
+----------------
+
+* Timing. Release 1.0 was closed on the open flow platform's older copy of
+  the standard-cell Liberty (revision 0.1.3), which reads about 0.25 ns
+  faster on the worst paths than the kit's current revision (0.1.4), and
+  sign-off read the platform's Liberty of two SRAMs. On the kit's current
+  views the 1.0 layout misses ``func`` setup at slow by 0.041 ns on four
+  endpoints. Synthesis, the layout flow and sign-off now all read the
+  kit's cell, pad and SRAM Liberty at every corner, and the repairs keep
+  more setup margin. Every slack passes: ``func`` setup +0.273 ns at slow,
+  hold +0.091 ns at fast (1.0: +0.279 and +0.143 ns on the older views).
+  The timing models are written from the current views.
+* Reset trees. The layout tool's repair estimated that switching
+  neighbours could flip 23 nets of the core reset tree. Most of them
+  detoured round the end of a macro that lay between their loads, and the
+  tree's groups are now cut along such macros. Three nets stay flagged,
+  the root net and two upper branches of the core tree, each driven by the
+  largest buffer (see Open items).
+* Mutants. The four survivors that the sign-off command leaves undecided
+  are decided by the project's own proofs (``make mutant-proofs``): none
+  changes an output in functional mode. The sign-off pending row stays
+  until the command itself decides.
+* Scan. The new placement ended one clock branch of chain 0 on the core
+  reset synchronizer's first stage, which then fed a lockup latch. The
+  routed repair now trades such a stage's chain place with the flop before
+  it.
+* The layout has 58,164 cells without fill (1.0: 56,556), 51.6% core
+  utilization, the same die, pads, macros, pin list and spare groups. The
+  spare-cell positions follow the new placement.
 
 Views
 -----
@@ -32,32 +62,32 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
      - SHA-256
    * - ``bwp_chip.gds``
      - Sealed and filled layout
-     - 152.4 MB
-     - ``081cd9165aa300ddb3861d67bf741b3a87e284e8ae8a91e667eb71fc05212ce7``
+     - 153.0 MB
+     - ``afd036f17a93519041d9aa84d3593745dafce92aefe9de9251b1dd711e96ffc3``
    * - ``bwp_chip.lef``
      - Abstract for placement
      - 31.2 kB
      - ``debbaf06f2d269912684892fe715d73cbd918163f5d92bd518feb766e9d9c6fd``
    * - ``bwp_chip.v``
      - Netlist of the final layout, without filler cells
-     - 7.4 MB
-     - ``68b67ec44185c7529745bb0d3e6a26e033c02a1eb810ed652ea26b803b5fb6ce``
+     - 7.5 MB
+     - ``7a144752b4afce517cbd18afaa983bb87e8aa30893793047cfef1d612b6a114e``
    * - ``bwp_chip.slow_1p08V_125C.lib``
      - Timing model, slow corner, maximum RC
-     - 132.5 kB
-     - ``ccbea4b65b9d1ac825f3203c0a8a2f41acbc36c3a7c01921f5c639baa1c99882``
+     - 132.6 kB
+     - ``ee7aeb2c892113ba07addbdb9e9df32b05cdc58095347c350900a58bbe200d24``
    * - ``bwp_chip.typ_1p20V_25C.lib``
      - Timing model, typical corner, nominal RC
      - 131.5 kB
-     - ``eeea454a2c4876800920be8697bfc4823b60989fb5c510acfd200602b8bfb649``
+     - ``21241fabaed02b94cb6f35bab0cbecc73978701a5775b2cdca6eab3a0945e986``
    * - ``bwp_chip.fast_1p32V_m40C.lib``
      - Timing model, fast corner, minimum RC
-     - 131.4 kB
-     - ``4fc4981e58bcf9448b40c6564c1b7a2479c70735a50d1d792a0886fd1b23b803``
+     - 131.5 kB
+     - ``488df1dd18dabd3934fe7a361120a25fcb617c5ef41cce0182d901a8bb874b1e``
    * - ``bwp_chip.spef``
      - Extraction with the kit's one set of rules (nominal)
-     - 73.5 MB
-     - ``6e15742185fa06d43724232a9a91563f5aa208eebbbd41afb8ae254a06b1e67e``
+     - 74.2 MB
+     - ``4c2736959be90ef8d997631a941e1a17d5e780022e375ec0398cfafeba104762``
    * - ``bwp_chip.func.sdc``
      - Constraints, functional mode
      - 4.4 kB
@@ -73,7 +103,7 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.spares.csv``
      - Spare-cell map
      - 147.1 kB
-     - ``4f0a44e25e0d7a71ebca456f11d92a1a91953aebf19ac324d450b2f2432f4b81``
+     - ``0e9090ea50b41fe8169bcdd896a62dda60cea56770d2a15a78ed5bc216b0c9c9``
 
 .. end views
 
@@ -82,14 +112,19 @@ Build
 
 .. begin provenance (written by scripts/release_note.py)
 
-The views were built by ``make views`` from the final database of run r10 (final DEF SHA-256 ``ca3a1114c9bfd0c5``). The whole sign-off run clean4 (sign-off 1.6d) gave the verdict SIGNOFF OPEN. It checked this final DEF. It checked this GDS.
+The views were built by ``make views`` from the final database of run r11 (final DEF SHA-256 ``7bf46b3924069d7a``). The whole sign-off run record7 (sign-off 1.6d) gave the verdict SIGNOFF PARTIAL. It checked this final DEF. Its GDS has another checksum than the GDS in the views, so the GDS must be streamed once more from the same DEF and checked before it is released.
 
 .. end provenance
 
+The tables were written from the working copy's build of the release
+layout, whose timing and power sign-off run ``record7`` checked. The
+whole sign-off from a clean checkout of the release commit is sign-off
+run ``clean5`` (run r11), and the tables are written again from its build.
+
 ``make views-check`` read these views back against the report of
-``clean4``: the placer reads the LEF and the netlist, timing analysis of
+``record7``: the placer reads the LEF and the netlist, timing analysis of
 the netlist with the SPEF gives sign-off's slack at every corner in both
-modes, and the timing models' output slacks are up to 0.20 ns lower than
+modes, and the timing models' output slacks are up to 0.28 ns lower than
 sign-off's, their input slacks within 0.01 ns of it.
 
 Open items
@@ -105,29 +140,24 @@ Items that the sign-off pending list holds:
    * - Item
      - Reason
    * - ``bwp_chip:mutants:all``
-     - tool: 24 of 30 caught (80%) against 85% (runs mut5 and mutbench1, sign-off 1.6d). Four survivors fall in classes that the command sets aside or proves by its own rules, but their proofs end without an answer under a 20 s CPU limit, the same in run mut4 and in run mut5 with patience = 10, which does not reach that limit: u_log_ram1 read enable stuck at 1 (reads that no output uses), enable_log stuck at 1 (a power-saving enable), and scan_en stuck at 1 at its pad and test_mode stuck at 0 at the test enable cell (show only when a clock gate test pin rises, which [[inserted]] holds at 0; bench runs with test_mode high and scan_en low or high gave the same pins with and without them). Two no input can show: the log clear address bit 6 inverted (the clear still writes every address while the port accepts no word) and cap_lval never reset (resampled on every pix_clk edge before the port can open).
+     - tool: 24 of 30 caught (80%) against 85% (runs mut5, mutbench1 and mut6, sign-off 1.6d). Four survivors fall in classes that the command sets aside or proves by its own rules, but their proofs end without an answer under a 20 s CPU limit, the same in run mut4, in run mut5 with patience = 10, which does not reach that limit, and in run mut6: u_log_ram1 read enable stuck at 1 (reads that no output uses), enable_log stuck at 1 (a power-saving enable), and scan_en stuck at 1 at its pad and test_mode stuck at 0 at the test enable cell (show only when a clock gate test pin rises, which [[inserted]] holds at 0; bench runs with test_mode high and scan_en low or high gave the same pins with and without them). Two no input can show: the log clear address bit 6 inverted (the clear still writes every address while the port accepts no word) and cap_lval never reset (resampled on every pix_clk edge before the port can open). The project's own proofs (make mutant-proofs, run r11) decide all four: none changes an output with test_mode and scan_en at 0; scan_en stuck at 1 shows only with test_mode high and scan_en low, and test_mode stuck at 0 only with both high, where the clock gates' test pins differ from the original's.
 
 .. end pending
 
 Items of the hand-off itself:
 
-* The layout flow, the timing models and sign-off read the flow
-  platform's standard-cell timing (revision 0.1.3). The kit ships a later
-  revision (0.1.4), which read about 0.25 ns more setup delay on the worst
-  paths (run r09) and which synthesis still reads.
+* Three nets of the core reset tree stay flagged by the layout tool's
+  crosstalk estimate: the root net at 0.77 of the supply and two upper
+  branches at 0.64 and 0.63 (``make reset-crosstalk``, run r11). They
+  cross most of the core, and the cures tried (wider and spaced wires, a
+  driver for each branch, repeaters) did not clear them. Sign-off checks
+  no crosstalk, and the own check ``own-reset-crosstalk`` fails on them.
 * Timing after fill rests on the own check ``own-fill-timing`` (``func``
-  setup +0.167 ns at slow with the fill as grounded wires), since sign-off
-  cannot time the fill from the DEF (run r08).
-* The layout tool's repair estimates crosstalk that could move 23 nets of
-  the core reset tree by up to 0.76 of the supply (run r06). It was not
-  analysed further, and sign-off checks no crosstalk.
-* The checksum of the GDS is that of the file that run ``clean4`` checked.
-  A GDS streamed again from the same DEF differs in the dates of its
-  library header.
+  setup +0.162 ns at slow and hold +0.065 ns at fast with the fill as
+  grounded wires), since sign-off cannot time the fill from the DEF (run
+  r08).
+* The checksum of the GDS is that of the file that the sign-off run
+  above checked. A GDS streamed again from the same DEF differs in the
+  dates of its library header.
 * The timing models are of the ``func`` mode. For scan shift, time the
   netlist with the SPEF and the ``shift`` SDC.
-* ``make signoff`` from a clean checkout of the release commit 87eb2bd
-  (sign-off run ``rel1``) rebuilt the same final DEF and gave the same
-  figures and verdict as run r10. The GDS it streamed differs only in the
-  dates of its header, and the checksum above is that of the GDS that
-  ``clean4`` checked.
