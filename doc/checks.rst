@@ -187,8 +187,9 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r10 (commit 1bbd1e9, from ``make signoff`` in a
-clean checkout) every check passed.
+On the final layout of run r11 (``make signoff`` in a clean checkout of
+commit dc0961b) 13 of the 14 checks passed and ``own-reset-crosstalk``
+failed.
 
 .. list-table::
    :header-rows: 1
@@ -199,12 +200,12 @@ clean checkout) every check passed.
    * - Plan
      - Passed
    * - Utilization
-     - 51.16%
+     - 51.56%
    * - Clock gating
      - 93.7%, 8,233 of 8,782 flip-flops. The 508 of the pixel domain trace back to
        the test clock mux and 41 to the free ``clk``.
    * - Idle power
-     - 8.1%, 4.358 mW against 53.495 mW of standard-cell power
+     - 7.3%, 3.926 mW against 53.946 mW of standard-cell power
    * - Spares
      - 186.7 um from the farthest core point, 108 groups
    * - TopMetal2
@@ -214,11 +215,21 @@ clean checkout) every check passed.
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
    * - Timing after fill
-     - ``func`` setup +0.167 ns at slow (+0.277 ns without fill), hold
-       +0.143 ns at fast
+     - ``func`` setup +0.162 ns at slow (+0.273 ns without fill), hold
+       +0.065 ns at fast (+0.091 ns without)
    * - Reset outputs
      - Passed
    * - Scan flush
      - Passed, chains of 2,195, 2,196, 2,195 and 2,196 flip-flops
    * - Pin list
      - Passed, the committed list matches all 78 pads
+   * - Reset trees
+     - Passed: core 1,191 buffers, 5 deep, pixel 76, 4 deep, at most 8
+       loads a net, no other buffer, recovery +4.531 ns at slow and removal
+       +0.540 ns at fast
+   * - Reset crosstalk
+     - Failed: 3 flagged nets, ``core_reset_net_5_0`` at 0.77 of the
+       supply, ``core_reset_net_3_2`` at 0.64 and ``core_reset_net_3_17``
+       at 0.63 (on r10: 19 nets, the worst at 0.75)
+   * - Mutant proofs
+     - Passed, 13 jobs decided as expected

@@ -6,11 +6,12 @@ filled GDS with its pin list and spare-cell map to the package and board
 teams, and the hand-off views to chip integration. The integration notes
 tell you how to use each view. The RTL is that of release 1.0.
 
-The views below come from the final database of run r11. The whole
-sign-off run on it ended with SIGNOFF OPEN, with the mutant bar as its one
-open item, so the design is not signed off. ``signoff run --release`` on
-the same database (run ``release2``) ended with SIGNOFF FAIL on the mutant
-bar alone. ``make views release-note`` writes the tables below afresh from
+The views below come from the final database of run r11, a ``make
+signoff`` in a clean checkout of the release commit dc0961b. Its sign-off
+run ``clean5`` ended with SIGNOFF OPEN, with the mutant bar as its one open
+item, so the design is not signed off. ``signoff run --release`` on the
+working copy's build of the same commit, with the same final DEF (run
+``release2``), ended with SIGNOFF FAIL on the mutant bar alone. ``make views release-note`` writes the tables below afresh from
 the build folder and the sign-off report.
 
 Changes from 1.0
@@ -63,7 +64,7 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.gds``
      - Sealed and filled layout
      - 153.0 MB
-     - ``afd036f17a93519041d9aa84d3593745dafce92aefe9de9251b1dd711e96ffc3``
+     - ``0e80ec75cc9a53fab53d3837ab6672d6663166f6e3c8b24afa1787fa5db71958``
    * - ``bwp_chip.lef``
      - Abstract for placement
      - 31.2 kB
@@ -87,7 +88,7 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.spef``
      - Extraction with the kit's one set of rules (nominal)
      - 74.2 MB
-     - ``4c2736959be90ef8d997631a941e1a17d5e780022e375ec0398cfafeba104762``
+     - ``c3bc6c85dc78962cc82b2135893ab1285576e3d22ccf92bc1af5799a919844d2``
    * - ``bwp_chip.func.sdc``
      - Constraints, functional mode
      - 4.4 kB
@@ -112,17 +113,12 @@ Build
 
 .. begin provenance (written by scripts/release_note.py)
 
-The views were built by ``make views`` from the final database of run r11 (final DEF SHA-256 ``7bf46b3924069d7a``). The whole sign-off run record7 (sign-off 1.6d) gave the verdict SIGNOFF PARTIAL. It checked this final DEF. Its GDS has another checksum than the GDS in the views, so the GDS must be streamed once more from the same DEF and checked before it is released.
+The views were built by ``make views`` from the final database of run r11 (final DEF SHA-256 ``7bf46b3924069d7a``). The whole sign-off run clean5 (sign-off 1.6d) gave the verdict SIGNOFF OPEN. It checked this final DEF. It checked this GDS.
 
 .. end provenance
 
-The tables were written from the working copy's build of the release
-layout, whose timing and power sign-off run ``record7`` checked. The
-whole sign-off from a clean checkout of the release commit is sign-off
-run ``clean5`` (run r11), and the tables are written again from its build.
-
 ``make views-check`` read these views back against the report of
-``record7``: the placer reads the LEF and the netlist, timing analysis of
+``record7``, whose timing equals that of ``clean5``: the placer reads the LEF and the netlist, timing analysis of
 the netlist with the SPEF gives sign-off's slack at every corner in both
 modes, and the timing models' output slacks are up to 0.28 ns lower than
 sign-off's, their input slacks within 0.01 ns of it.

@@ -1,9 +1,9 @@
 Release 1.0.1: the kit's current cell timing, reset trees round the macros
 ==========================================================================
 
-Run r11 is ``make signoff`` from a fresh clone of the release commit, with
-an empty build folder (sign-off run ``clean5``), and ``signoff run
---release`` on its database (run ``release2``). Against r10 the flow reads
+Run r11 is ``make signoff`` from a fresh clone of the release commit
+dc0961b, with an empty build folder (sign-off run ``clean5``), and
+``signoff run --release`` on the same layout (run ``release2``). Against r10 the flow reads
 the kit's current Liberty, its repairs keep more setup margin, the reset
 trees are cut along the macros between their loads, and three own checks
 are new: the reset trees, the router's crosstalk estimate on them, and
@@ -267,7 +267,8 @@ the channel between the history RAM rows (y 2,287 to 2,302 um). Every flagged ne
 by ``sg13g2_buf_16``. The own check ``own-reset-crosstalk`` fails on them
 and stays in the own checks as a listed miss.
 
-The trees, from ``make reset-report`` on the final layout in ``func``:
+The trees, from ``make reset-report`` on the final layout of commit ed4f491
+in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +286,8 @@ The trees, from ``make reset-report`` on the final layout in ``func``:
    * - Core insertion delay from the mux (ns)
      - 1.155 to 2.794
      - 0.484 to 1.219
-     - 1.489 to 2.630
-     - 0.743 to 1.360
+     - 1.488 to 2.627
+     - 0.743 to 1.358
    * - Core slowest edge at a sink (ns)
      - 1.534
      - 
@@ -295,8 +296,8 @@ The trees, from ``make reset-report`` on the final layout in ``func``:
    * - Core recovery / removal slack (ns)
      - +4.256 / +1.192
      - +6.681 / +0.426
-     - +4.523 / +1.798
-     - +6.488 / +0.752
+     - +4.531 / +1.794
+     - +6.493 / +0.751
    * - Pixel tree: buffers, depth
      - 73, 3
      - 
@@ -433,6 +434,107 @@ commit ed4f491, with the scan order fix, sign-off run ``record7`` (with
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PARTIAL bwp_chip (not signed off): 11 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, rebuilt, levels, faults
 
+Clean run
+---------
+
+``make signoff`` in a fresh clone of the release commit dc0961b, with an
+empty build folder, rebuilt the same final DEF as the working copy, byte
+for byte (SHA-256 ``7bf46b3924069d7a``; ``7_route.def`` ``b2dd2372ddf4ed98``),
+and its routed repair moved the same one stage off its lockup latch. The
+stages took 18 minutes and the sign-off run (``clean5``) 69:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  bench        10 of 10 items passed, 21 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  placement    3 of 3 items passed, 43 s
+   PASS  crossings    10 of 10 items passed, 64 s
+   PASS  antenna      1 of 1 items passed, 79 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  parasitics   3 of 3 items passed, 113 s
+   PASS  electrical   19 of 19 items passed, 114 s
+   PASS  slack        39 of 39 items passed, 120 s
+   PASS  corners      12 of 12 items passed, 127 s
+   PASS  grid         11 of 11 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 145 s
+   PASS  clocks       13 of 13 items passed, 345 s
+   PASS  constrained  19 of 19 items passed, 347 s
+   PASS  sdc          23 of 23 items passed, 349 s
+   PASS  exceptions   3 of 3 items passed, 350 s
+   PASS  gatesim      12 of 12 items passed, 561 s
+   PASS  macros       19 of 19 items passed, 586 s
+   PASS  power        4 of 4 items passed, 586 s
+   PASS  routing      6 of 6 items passed, 622 s
+   PASS  ir           2 of 2 items passed, 712 s
+   PASS  rtl          7 of 7 items passed, 722 s
+   OPEN  mutants      1 of 2 items passed, 809 s
+   PASS  lvs          27 of 27 items passed, 1890 s
+   PASS  drc          3 of 3 items passed, 4173 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN bwp_chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Its timing reports give the same worst slack of every class as
+``record7``, and its IR drop and LVS figures equal ``full2``'s. Of its 100
+figures, 15 differ from those of ``full2`` by under 0.6% (clock arrivals,
+skews, clock slew and wire capacitance, after the three scan nets were
+routed again), and one is the RTL simulation's time.
+
+The own checks of the same run passed 13 of 14 and failed
+``own-reset-crosstalk``, so the make target ended with status 2. The whole
+target took 102 minutes on 8 threads.
+
+.. code-block:: text
+
+   utilization: passed, 51.56% of the core (cells and macros, no filler or decap), target 52%, band 50% to 54%
+   clock gating: passed, 93.7% of 8782 flip-flops behind clock gates, at least 90%
+   topmetal2: 0 spaces under 5 um
+   topmetal2: 30 wide-line pairs within 50 um, closest 5.000 um at (1459.7, 2587.7) um
+   topmetal2: GDS: 324 wide-line pairs within 50 um, closest 5.000 um at (232.5, 1694.9) um
+   spares: passed, farthest point (346, 2574) um is 186.7 um from a spare group, limit 200 um
+   fill timing: reading the final and final_fill reports in build/flow/reports
+   fill timing: func slow setup WNS +0.162 ns with fill, +0.273 ns without (-0.111)
+   fill timing: func slow hold WNS +0.416 ns with fill, +0.396 ns without (+0.020)
+   fill timing: shift slow setup WNS +3.834 ns with fill, +4.033 ns without (-0.199)
+   fill timing: shift slow hold WNS +0.416 ns with fill, +0.396 ns without (+0.020)
+   fill timing: func fast setup WNS +2.581 ns with fill, +2.579 ns without (+0.002)
+   fill timing: func fast hold WNS +0.065 ns with fill, +0.091 ns without (-0.026)
+   fill timing: shift fast setup WNS +6.255 ns with fill, +6.371 ns without (-0.116)
+   fill timing: shift fast hold WNS +0.065 ns with fill, +0.091 ns without (-0.026)
+   fill timing: passed, no negative setup or hold slack with the metal fill in either mode at slow and fast
+   scan: passed, 256 bits through each of 4 chains of 2195, 2196, 2195, 2196 flops
+   idle power: passed, idle standard-cell power is 7.3% of the workload's, at most 15%
+   pin list: passed, doc/pin_list.csv matches build/flow/final.def for all 78 pads
+   reset trees: passed, at most 6 buffers deep and 8 loads a net, no foreign buffer, no negative recovery or removal slack
+   reset crosstalk: failed, 3 flagged nets, the worst core_reset_net_5_0 at 0.77 of the supply
+   mutants: 13 passed, 0 failed
+   own checks: 13 passed, 1 failed: own-reset-crosstalk
+
+At 1.25 times the workload's power the static drop scales to 1.110% on
+``VDD`` and 0.818% on ``VSS``, against 2%.
+
+Release bars
+------------
+
+``signoff run --release`` on the working copy's build of dc0961b, whose
+final DEF is the clean run's (run ``release2``, 34 minutes on 6 threads),
+ends with SIGNOFF FAIL on the mutant bar alone, since nothing may stay open
+at a release:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1463 s
+   PASS  drc          3 of 3 items passed, 1669 s
+   PASS  lvs          27 of 27 items passed, 2002 s
+   SIGNOFF FAIL bwp_chip (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 
@@ -440,8 +542,7 @@ What failed or went unchecked
   survivors and stand beside the pending row, which stays.
 - ``own-reset-crosstalk`` fails on three upper nets of the core reset tree.
 - ``crossings`` failed on the layout of 1fcbc0e (``full2``); the layout of
-  ed4f491 passes it (``record7``), and the whole sign-off of that layout is
-  the clean run ``clean5``.
+  ed4f491 passes it (``record7`` and ``clean5``).
 - Sign-off's timing has no fill (run r08); ``own-fill-timing`` stands in.
 - The trials ``k1`` to ``k12`` were judged on the flow's own reports and
   the routed repair's estimate. Only ``k11``, the committed flow, had a

@@ -124,12 +124,12 @@ cells and macros over the core.
      - 51.16%
      - 56,556 placed
    * - :doc:`r11_release_1_0_1`
-     - release commit
+     - dc0961b
      - ``make signoff`` from a clean checkout (sign-off run clean5), the kit's current cell timing
      - +0.273
      - 0.00
      - +0.091
      - 4,746 edges at global route, none over full capacity
-     - 0 router; sign-off DRC see record
-     - 51.6%
+     - 0 router; sign-off DRC clean
+     - 51.56%
      - 58,164 placed

@@ -11,26 +11,24 @@ It has 78 pads and 12 SRAM macros.
 
 ![Chip layout](runs/final.png)
 
-The picture is the final GDS of run r11 (release 1.0.1):
-the seal ring, the pad ring with its bond pads, the history macros at the
-top, the calibration and log row under them, the labeler's memory in the
-middle, the column-record macros at the bottom left and the power mesh over
-the core.
+The picture is the final GDS of run r11 (release 1.0.1): the seal ring,
+the pad ring with its bond pads, the history macros at the top, the
+calibration and log row under them, the labeler's memory in the middle,
+the column-record macros at the bottom left and the power mesh over the
+core.
 
 **State: routed, filled and sealed; not signed off.** Release 1.0.1 times
 the chip on the kit's current cell and SRAM Liberty in synthesis, layout
-and sign-off. The whole sign-off run on the layout of commit 1fcbc0e (run
-r11, sign-off run full2) passed every check but the mutant bar, which is
-open with a 'tool:' row, and `crossings`, which found a synchronizer's
-first stage feeding a scan lockup latch. Commit ed4f491 takes it off the
-latch at the routed repair, which reroutes three scan nets and moves no
-cell, and `crossings`, timing and power pass on that layout (sign-off run
-record7). Of the project's fourteen own checks, thirteen pass, timing
-after fill and the proofs of the undecided mutants included, and one
-fails: the layout tool's crosstalk estimate still flags three upper nets
-of the core reset tree. Since no verdict is SIGNOFF PASS, the design is not
-signed off. `runs/r11_release_1_0_1.rst` records `make signoff` from a
-clean checkout of the release commit (sign-off run clean5).
+and sign-off. `make signoff` from a clean checkout of the release commit
+dc0961b (run r11, sign-off run clean5) ends with SIGNOFF OPEN: every check
+of the sign-off command passes but the mutant bar, which is open with a
+'tool:' row. Of the project's fourteen own checks, thirteen pass, timing
+after fill and the decided proofs of the four undecided mutants included,
+and one fails: the layout tool's crosstalk estimate still flags three
+upper nets of the core reset tree, so the make target ends with a non-zero
+status. Since the verdict is not SIGNOFF PASS, the design is not signed
+off. `signoff run --release` on the same layout (run release2) ends with
+SIGNOFF FAIL on the mutant bar alone.
 
 ## RTL freeze
 
@@ -43,31 +41,31 @@ in its commit.
 
 ## Targets and results
 
-Every figure below comes from run r11. Timing and power are those of
-the final layout of commit ed4f491 (sign-off run record7), the own checks
-ran on that layout, and the other sign-off figures come from the whole
-run full2 on the layout of commit 1fcbc0e, before the scan order fix.
+Every figure below comes from run r11: the sign-off run clean5 of `make
+signoff` in a clean checkout of commit dc0961b, and the project's own
+checks of the same run, unless its row names another run. The layout is
+that of commit ed4f491, the last that changed what is built.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.273 ns setup slack in `func` (`stage2_leaving_select[3]` to `out_data[106]` of the column unit), on the kit's current cell timing; +4.033 ns in `shift` (40 ns), a reset recovery from `rst_n` | r11, record7, ed4f491 |
-| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.091 ns at fast (`out_data[80]` of the column unit to a column-record RAM's data input) | r11, record7, ed4f491 |
-| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r11, full2, 1fcbc0e |
-| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, ed4f491 |
+| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.273 ns setup slack in `func` (`stage2_leaving_select[3]` to `out_data[106]` of the column unit), on the kit's current cell timing; +4.033 ns in `shift` (40 ns), a reset recovery from `rst_n` | r11, clean5, dc0961b |
+| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.091 ns at fast (`out_data[80]` of the column unit to a column-record RAM's data input) | r11, clean5, dc0961b |
+| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r11, clean5, dc0961b |
+| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, dc0961b |
 | Labeler merge | One cycle | One cycle, by design | |
-| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,902 synthesized logic cells at `MAX_RUNS` = 12 (42,213 cells as sign-off counts them); 58,164 placed cells without fill | r11, full2, 1fcbc0e |
-| Clock gating | At least 90% of flops behind gates | 93.7% of 8,782 | r11 own checks, ed4f491 |
-| Idle power | At most 15% of the workload's standard-cell power | 7.3% (3.93 mW against 53.95 mW) | r11 own checks, ed4f491 |
-| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.56% | r11, full2 and own checks, 1fcbc0e and ed4f491 |
-| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r11, full2 and own checks, 1fcbc0e and ed4f491 |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.888% (10.7 mV), `VSS` 0.654% (7.85 mV) at 108.3 mW; at 1.25 times that power 1.110% and 0.818%, against 2% | r11, full2, 1fcbc0e |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um; closest pair 5.000 um, at (1459.7, 2587.7) um in the DEF and at (232.5, 1694.9) um in the GDS with the pad cells | r11 own checks, ed4f491 |
-| Spare cells | No core point farther than 200 um from a group | 186.7 um, 108 groups | r11 own checks, ed4f491 |
-| Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, 256-bit flush clean in each | r11 own checks, ed4f491 |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's main, extra and density rules) 0 violations, and LVS clean over 242,609 instances; with the fill extracted as grounded wires, `func` setup +0.162 ns at slow and hold +0.065 ns at fast in the flow's reports | r11, full2 and own checks, 1fcbc0e and ed4f491 |
-| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.4% of branches | r11, full2, 1fcbc0e |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 100% (20 of 20); open, with the four undecided survivors decided by the own proofs | r11, full2, 1fcbc0e |
-| Reset trees | Asynchronous assertion, release through a synchronizer per domain | Core tree 1,191 buffers, 5 deep, pixel tree 76, 4 deep, at most 8 loads a net; recovery +4.533 ns at slow, removal +0.539 ns at fast; 3 nets flagged by the layout tool's crosstalk estimate (root net 0.77 of the supply) | r11 own checks, ed4f491 |
+| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,902 synthesized logic cells at `MAX_RUNS` = 12 (42,213 cells as sign-off counts them); 58,164 placed cells without fill | r11, clean5, dc0961b |
+| Clock gating | At least 90% of flops behind gates | 93.7% of 8,782 | r11 own checks, dc0961b |
+| Idle power | At most 15% of the workload's standard-cell power | 7.3% (3.93 mW against 53.95 mW) | r11 own checks, dc0961b |
+| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.56% | r11, clean5 and own checks, dc0961b |
+| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r11, clean5 and own checks, dc0961b |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.888% (10.7 mV), `VSS` 0.654% (7.85 mV) at 108.3 mW; at 1.25 times that power 1.110% and 0.818%, against 2% | r11, clean5, dc0961b |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um; closest pair 5.000 um, at (1459.7, 2587.7) um in the DEF and at (232.5, 1694.9) um in the GDS with the pad cells | r11 own checks, dc0961b |
+| Spare cells | No core point farther than 200 um from a group | 186.7 um, 108 groups | r11 own checks, dc0961b |
+| Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, 256-bit flush clean in each | r11 own checks, dc0961b |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's main, extra and density rules) 0 violations, and LVS clean over 242,609 instances; with the fill extracted as grounded wires, `func` setup +0.162 ns at slow and hold +0.065 ns at fast in the flow's reports | r11, clean5 and own checks, dc0961b |
+| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.4% of branches | r11, clean5, dc0961b |
+| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 100% (20 of 20); open, with the four undecided survivors decided by the own proofs | r11, clean5, dc0961b |
+| Reset trees | Asynchronous assertion, release through a synchronizer per domain | Core tree 1,191 buffers, 5 deep, pixel tree 76, 4 deep, at most 8 loads a net; recovery +4.533 ns at slow, removal +0.539 ns at fast; 3 nets flagged by the layout tool's crosstalk estimate (root net 0.77 of the supply) | r11 own checks, dc0961b |
 
 The static drop is a linear analysis, so at 1.25 times the workload's power
 it is 1.25 times the figure above.
