@@ -164,6 +164,11 @@ set scan_band 40.0
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 
+# Tell a synchronizer's first stage by its name
+proc first_sync_stage {inst} {
+    return [regexp {[./]stage1(\[|\$|$)} [$inst getName]]
+}
+
 # Power grid
 # The workload power is only estimated so far: about 60 mW, 50 mA at 1.2 V.
 # The limit is 1.6% of 1.2 V, 19.2 mV on each net. A square mesh fed at its

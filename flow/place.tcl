@@ -175,10 +175,6 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc first_sync_stage {inst} {
-    return [regexp {[./]stage1(\[|\$|$)} [$inst getName]]
-}
-
 # Collect the scan flops
 set flops {}
 foreach inst [$block getInsts] {

@@ -8,7 +8,7 @@
 # change lose their wires, so that the incremental route takes them again.
 set swaps 0
 foreach stage [$block getInsts] {
-    if {![regexp {[./]stage1(\[|\$|$)} [$stage getName]]} {
+    if {![first_sync_stage $stage]} {
         continue
     }
     set stage_net [[$stage findITerm Q] getNet]
@@ -24,7 +24,7 @@ foreach stage [$block getInsts] {
     set stage_scan [$stage findITerm SCD]
     set before_net [$stage_scan getNet]
     set before [[$before_net getFirstOutput] getInst]
-    if {[$before findITerm SCD] eq "NULL" || [regexp {[./]stage1(\[|\$|$)} [$before getName]]} {
+    if {[$before findITerm SCD] eq "NULL" || [first_sync_stage $before]} {
         error "scan order: [$stage getName] follows [$before getName], which cannot take its place"
     }
     set before_scan [$before findITerm SCD]
