@@ -520,6 +520,13 @@ target took 102 minutes on 8 threads.
 At 1.25 times the workload's power the static drop scales to 1.110% on
 ``VDD`` and 0.818% on ``VSS``, against 2%.
 
+Commit af312bd, after the records of this run, moves the name test for a
+synchronizer's first stage into ``flow/config.tcl``, which the stitcher and
+the scan order fix now share. Rebuilt in the working copy from the
+floorplan on, the placed, routed and final DEFs are the same, byte for
+byte, and CI passes; ``make signoff`` was not rerun from a clean checkout
+of it.
+
 Release bars
 ------------
 
