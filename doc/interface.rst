@@ -71,7 +71,7 @@ runs at 1.2 V. Inputs are sampled on the rising edge of their clock.
      - out
      - 1
      - ``clk``
-     - Thin-spot alarm, a level held at least eight ``clk`` cycles.
+     - Thin-spot alarm, a level held at least 16 ``clk`` cycles (eight in release 1.0.1).
    * - ``test_mode``
      - in
      - 1
@@ -370,10 +370,14 @@ Thin-spot alarm
 ~~~~~~~~~~~~~~~
 
 ``alarm`` is high from ``L`` cycles after the FIFO read of a pair that completes
-a thin window until ``L + 8`` cycles after the FIFO read of the last such pair,
-so every pulse lasts at least eight cycles. ``L`` is fixed by the design and
+a thin window until ``L + 16`` cycles after the FIFO read of the last such pair,
+so every pulse lasts at least 16 cycles. ``L`` is fixed by the design and
 is at most 24 core cycles. ``alarm`` is low in reset and while no window is
 thin.
+
+Release 1.0.1 holds the alarm until ``L + 8`` cycles after the last such read,
+so its pulses last at least eight cycles. Release 1.1 is that layout with the
+hold changed by a metal-only ECO, and ``L`` is the same in both.
 
 Components and records
 ~~~~~~~~~~~~~~~~~~~~~~
