@@ -10,7 +10,13 @@ export PDK_ROOT
 
 TOOL_THREADS ?= 4
 KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+DESIGN_RTL_FILES := $(call design_files,design.json)
+
+# RTL of the simulation and equivalence jobs, the design's unless an ECO's
+# patched copy is named
+DESIGN_JSON ?= design.json
+RTL_FILES := $(call design_files,$(DESIGN_JSON))
 
 # Slow corner views, cells first since the first file sets the units
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -23,12 +29,21 @@ SLOW_LIBS := $(KIT_REFS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_DIR := build/synth
 SYNTH_SDC := constraints/func.sdc
 
-$(SYNTH_DIR)/bwp_chip.v $(SYNTH_DIR)/bwp_chip.cells.rpt &: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
+$(SYNTH_DIR)/bwp_chip.v $(SYNTH_DIR)/bwp_chip.cells.rpt &: tools/synth.tcl $(SYNTH_SDC) design.json $(DESIGN_RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(SYNTH_TOOL), log in $(SYNTH_DIR)/synth.log"
-	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(DESIGN_RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^synth:|FLOW-040|SEQ-011' $(SYNTH_DIR)/synth.log
+
+# Synthesis of other RTL files, for an equivalence job's hints
+ifneq ($(EQUIV_HINTS_DIR),$(SYNTH_DIR))
+$(EQUIV_HINTS_DIR)/bwp_chip.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	@mkdir -p $(EQUIV_HINTS_DIR)
+	@echo "synthesis: $(SYNTH_TOOL) for hints, log in $(EQUIV_HINTS_DIR)/synth.log"
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(EQUIV_HINTS_DIR) $(SYNTH_SDC) $(RTL_FILES) \
+	    > $(EQUIV_HINTS_DIR)/synth.log 2>&1 || { tail -20 $(EQUIV_HINTS_DIR)/synth.log; exit 1; }
+endif
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/bwp_chip.v
@@ -51,9 +66,13 @@ EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS),'$
 RING_FILLERS := sg13g2_Corner $(foreach width,200 400 1000 2000 4000 10000,sg13g2_Filler$(width))
 
 # The last synthesis only lends its hints, which the checker takes on no
-# trust, so it is not rebuilt for this target.
+# trust, so it is not rebuilt for this target. A job on other RTL files
+# takes the hints of a synthesis of its own in EQUIV_HINTS_DIR, since the
+# synthesis of the design's netlist follows RTL_FILES too.
+EQUIV_HINTS_DIR ?= $(SYNTH_DIR)
+
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) | $(SYNTH_DIR)/bwp_chip.v
+equiv: $(EQUIV_NETLIST) | $(EQUIV_HINTS_DIR)/bwp_chip.v
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, log in $(EQUIV_DIR)/equiv.log"
@@ -63,7 +82,7 @@ equiv: $(EQUIV_NETLIST) | $(SYNTH_DIR)/bwp_chip.v
 	awk '/^[ \t]*(bondpad_70x70|sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss)) /{skip=1} !skip{print} skip&&/\);/{skip=0}' \
 	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp tools/eqcheck/pads.v $(EQUIV_DIR)/in/pads.v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	cp -r $(EQUIV_HINTS_DIR)/hints $(EQUIV_DIR)/in/hints
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@IGNORED@|$(subst $(space),$(comma)$(space),$(RING_FILLERS))|" \
 	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
@@ -77,14 +96,16 @@ SIM_MODELS := $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/verilog/$
               $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REFS)/sg13g2_io/verilog/sg13g2_io.v
-ALARM_DIR := build/alarm
+ALARM_DIR ?= build/alarm
+ALARM_BENCH ?= tb/core_alarm_tb.sv
+ALARM_CASES ?= tests/cases
 
 .PHONY: alarm-test
 alarm-test:
 	@mkdir -p $(ALARM_DIR)
 	@echo "simulation: core_alarm_tb on $(SIM_TOOL), log in $(ALARM_DIR)/sim.log"
-	$(SIM_TOOL) sim -nospecify $(foreach model,$(SIM_MODELS),-v $(model)) $(RTL_FILES) tb/core_alarm_tb.sv \
-	    --top core_alarm_tb +period_ns=8.51 > $(ALARM_DIR)/sim.log 2>&1 || { tail -20 $(ALARM_DIR)/sim.log; exit 1; }
+	$(SIM_TOOL) sim -nospecify $(foreach model,$(SIM_MODELS),-v $(model)) $(RTL_FILES) $(ALARM_BENCH) \
+	    --top core_alarm_tb +period_ns=8.51 +cases=$(ALARM_CASES) > $(ALARM_DIR)/sim.log 2>&1 || { tail -20 $(ALARM_DIR)/sim.log; exit 1; }
 	@grep -E '^FIGURE|^BENCH' $(ALARM_DIR)/sim.log
 	@! grep -q '^BENCH FAIL' $(ALARM_DIR)/sim.log && grep -q '^BENCH PASS' $(ALARM_DIR)/sim.log
 
