@@ -5,10 +5,10 @@ set_thread_count $threads
 
 set corner [flow_env FLOW_REPORT_CORNER slow]
 set mode func
-set database final
+set database [flow_env FLOW_REPORT_STAGE final]
 set folder [flow_env FLOW_REPORT_FOLDER $results/reports]
-set extraction $results/reports/final_fill.spef
-set scaled_spef $folder/reset_crosstalk_$corner.spef
+set extraction $results/reports/${database}_fill.spef
+set scaled_spef $folder/reset_crosstalk_${database}_$corner.spef
 file mkdir $folder
 
 # Read the final layout on the extraction with the metal fill
@@ -17,7 +17,7 @@ file mkdir $folder
 source [file join flow report_design.tcl]
 set_dont_use $dont_use
 
-set report [open $folder/reset_crosstalk_$corner.rpt w]
+set report [open $folder/reset_crosstalk_${database}_$corner.rpt w]
 proc say {text} {
     global report
     puts $text
@@ -46,7 +46,7 @@ proc flagged_worst {} {
 # Each named net's wires are taken out of this session, so that the next
 # run names the next one; nothing is written back. The count and the worst
 # figure are those of the first run, on the layout as routed.
-say "Set and reset nets that switching neighbours could flip, final layout with fill, $corner corner, mode $mode"
+say "Set and reset nets that switching neighbours could flip, $database layout with fill, $corner corner, mode $mode"
 say [format "%-26s %8s %-14s %6s %10s %8s %8s" net figure driver loads "wire (um)" "HPWL" "pF"]
 set block [ord::get_db_block]
 set first {}
