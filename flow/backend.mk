@@ -61,11 +61,13 @@ route-global: $(R)/7_1_grt.odb
 route: $(R)/final.odb
 
 # Timing of one stage at one corner in one mode
-# final_fill times the final database on the extraction with the metal fill.
-report_db = $(if $(filter final_fill,$(1)),final,$(1))
+# A stage named NAME_fill times the database NAME on the extraction with the
+# metal fill.
+report_db = $(patsubst %_fill,%,$(1))
+ROUTED_STAGES := final final_fill eco eco_fill
 define timing_report
 $(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(call report_db,$(1)).odb flow/report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
-    $(if $(filter final final_fill,$(1)),$(R)/reports/$(1).spef)
+    $(if $(filter $(ROUTED_STAGES),$(1)),$(R)/reports/$(1).spef)
 	@mkdir -p $(R)/reports $(R)/logs
 	@echo "timing: $(1) at the $(2) corner in $(3), log in $(R)/logs/report_$(1)_$(2)_$(3).log"
 	@FLOW_REPORT_STAGE=$(1) FLOW_REPORT_DB=$(call report_db,$(1)) FLOW_REPORT_CORNER=$(2) FLOW_REPORT_MODE=$(3) \
@@ -73,27 +75,36 @@ $(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(call report_db,$(1)).odb flow/report.tcl
 	    || { tail -20 $(R)/logs/report_$(1)_$(2)_$(3).log; exit 1; }
 	@sed -n '3,4p' $$@
 endef
-$(foreach stage,6_cts final final_fill,$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
+$(foreach stage,6_cts $(ROUTED_STAGES),$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
     $(eval $(call timing_report,$(stage),$(corner),$(mode))))))
 
-.PHONY: timing-cts timing-final timing-fill
-timing-cts: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/6_cts_$(corner)_$(mode).rpt))
-timing-final: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/final_$(corner)_$(mode).rpt))
-timing-fill: $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/final_fill_$(corner)_$(mode).rpt))
+stage_reports = $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/$(1)_$(corner)_$(mode).rpt))
 
-# Reset trees of the final layout in func, one corner a session
+.PHONY: timing-cts timing-final timing-fill timing-eco timing-eco-fill
+timing-cts: $(call stage_reports,6_cts)
+timing-final: $(call stage_reports,final)
+timing-fill: $(call stage_reports,final_fill)
+timing-eco: $(call stage_reports,eco)
+timing-eco-fill: $(call stage_reports,eco_fill)
+
+# Reset trees of a routed layout in func, one corner a session
 # The report fails on a tree deeper than the limit, a buffer that repair
 # added to it, a net over the fanout limit or negative recovery or removal.
-$(R)/reports/reset_final_%_func.rpt: $(R)/final.odb $(R)/reports/final.spef flow/reset_report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC)
+define reset_report
+$(R)/reports/reset_$(1)_$(2)_func.rpt: $(R)/$(1).odb $(R)/reports/$(1).spef flow/reset_report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC)
 	@mkdir -p $(R)/reports $(R)/logs
-	@echo "reset trees: final at the $* corner in func, log in $(R)/logs/reset_final_$*_func.log"
-	@FLOW_REPORT_STAGE=final FLOW_REPORT_CORNER=$* FLOW_REPORT_MODE=func \
-	    $(PNR) -exit flow/reset_report.tcl > $(R)/logs/reset_final_$*_func.log 2>&1 \
-	    || { tail -20 $(R)/logs/reset_final_$*_func.log; exit 1; }
-	@grep -E 'tree from|release edge|slack .* at|^reset trees' $@
+	@echo "reset trees: $(1) at the $(2) corner in func, log in $(R)/logs/reset_$(1)_$(2)_func.log"
+	@FLOW_REPORT_STAGE=$(1) FLOW_REPORT_CORNER=$(2) FLOW_REPORT_MODE=func \
+	    $(PNR) -exit flow/reset_report.tcl > $(R)/logs/reset_$(1)_$(2)_func.log 2>&1 \
+	    || { tail -20 $(R)/logs/reset_$(1)_$(2)_func.log; exit 1; }
+	@grep -E 'tree from|release edge|slack .* at|^reset trees' $$@
+endef
+$(foreach stage,final eco,$(foreach corner,$(REPORT_CORNERS),$(eval $(call reset_report,$(stage),$(corner)))))
+
+RESET_STAGE ?= final
 
 .PHONY: reset-report
-reset-report: $(foreach corner,$(REPORT_CORNERS),$(R)/reports/reset_final_$(corner)_func.rpt)
+reset-report: $(foreach corner,$(REPORT_CORNERS),$(R)/reports/reset_$(RESET_STAGE)_$(corner)_func.rpt)
 
 # Routed layout picture
 $(ROUTE_PICTURE): $(R)/final.def flow/picture.tcl

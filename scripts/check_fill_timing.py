@@ -32,16 +32,18 @@ def read_slack(path, stage, corner, mode):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", help="folder of the timing reports")
+    parser.add_argument("--stage", default="final", help="stage timed without and with the fill")
     args = parser.parse_args()
 
     folder = Path(args.reports)
-    print(f"fill timing: reading the final and final_fill reports in {folder}")
+    stage = args.stage
+    print(f"fill timing: reading the {stage} and {stage}_fill reports in {folder}")
     failed = []
     for corner in CORNERS:
         for mode in MODES:
             try:
-                before = read_slack(folder / f"final_{corner}_{mode}.rpt", "final", corner, mode)
-                after = read_slack(folder / f"final_fill_{corner}_{mode}.rpt", "final_fill", corner, mode)
+                before = read_slack(folder / f"{stage}_{corner}_{mode}.rpt", stage, corner, mode)
+                after = read_slack(folder / f"{stage}_fill_{corner}_{mode}.rpt", f"{stage}_fill", corner, mode)
             except ValueError as error:
                 print(f"fill timing: FAIL, {error}")
                 return 1

@@ -2,6 +2,7 @@
 """Distance from every core point to the nearest spare-cell group."""
 
 import argparse
+import csv
 import math
 import os
 import re
@@ -32,6 +33,7 @@ def main():
     parser.add_argument("def_file", help="final DEF")
     parser.add_argument("--spares", default="build/flow/spares.tsv", help="spare-cell map from the back end")
     parser.add_argument("--config", default="flow/config.tcl", help="the flow's settings")
+    parser.add_argument("--map", help="spare-cell map (CSV) with each cell's state; groups with a used cell are left out")
     args = parser.parse_args()
 
     print(f"spares: reading {args.def_file}")
@@ -56,6 +58,22 @@ def main():
     if not groups:
         print("spares: FAIL, the layout has no spare cells")
         return 1
+    # Leave out the groups that an ECO has drawn on
+    if args.map:
+        if not os.path.exists(args.map):
+            print(f"spares: FAIL, there is no spare-cell map {args.map}")
+            return 1
+        rows = list(csv.DictReader(line for line in open(args.map) if not line.startswith("#")))
+        if not rows or "state" not in rows[0] or "group" not in rows[0]:
+            print(f"spares: FAIL, {args.map} has no group and state columns")
+            return 1
+        states = {row["state"] for row in rows}
+        if not states <= {"free", "used"}:
+            print(f"spares: FAIL, {args.map} has states other than free and used: {sorted(states - {'free', 'used'})}")
+            return 1
+        used = sorted({row["group"] for row in rows if row["state"] == "used"})
+        groups = {name: group for name, group in groups.items() if group not in used}
+        print(f"spares: {len(used)} groups with a used cell left out ({', '.join(used) or 'none'}), per {args.map}")
     members = {}
     for name, group in groups.items():
         box = layout.components[name][1]

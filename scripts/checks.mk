@@ -8,6 +8,9 @@ OWN_DIR ?= build/own_checks
 OWN_THREADS ?= 4
 
 FINAL_REPORTS ?= build/flow/reports
+FINAL_STAGE ?= final
+SIGNOFF_CONFIG ?= signoff/bwp_chip.toml
+SIGNOFF_IDLE_CONFIG ?= signoff/bwp_chip_idle.toml
 
 OWN_CHECKS := own-plan own-utilization own-clock-gating own-topmetal2 own-spares own-clock-slew \
               own-fill-timing own-reset-outputs own-scan-flush own-idle-power own-pin-list \
@@ -47,9 +50,12 @@ own-topmetal2:
 	$(call own_need,$(FINAL_DEF),topmetal2)
 	python3 scripts/check_topmetal2.py $(FINAL_DEF) $(if $(wildcard $(FINAL_GDS)),--gds $(FINAL_GDS))
 
+# After an ECO the reach counts only the groups that are left unused
+SPARE_MAP ?=
+
 own-spares:
 	$(call own_need,$(FINAL_DEF),spares)
-	python3 scripts/check_spares.py $(FINAL_DEF) --spares $(SPARE_LIST) --config $(CONFIG)
+	python3 scripts/check_spares.py $(FINAL_DEF) --spares $(SPARE_LIST) --config $(CONFIG) $(if $(SPARE_MAP),--map $(SPARE_MAP))
 
 # The committed pin list against the layout
 PIN_LIST ?= doc/pin_list.csv
@@ -66,17 +72,17 @@ own-clock-slew:
 
 # The reports come from make timing-final timing-fill
 own-fill-timing:
-	python3 scripts/check_fill_timing.py $(FINAL_REPORTS)
+	python3 scripts/check_fill_timing.py $(FINAL_REPORTS) --stage $(FINAL_STAGE)
 
 # Depth, fanout and recovery of the reset trees, and the router's crosstalk
 # estimate on their nets, both on the final layout
 own-reset-tree:
-	$(call own_need,$(R)/final.odb,reset trees)
-	$(MAKE) --no-print-directory reset-report
+	$(call own_need,$(R)/$(FINAL_STAGE).odb,reset trees)
+	$(MAKE) --no-print-directory reset-report RESET_STAGE=$(FINAL_STAGE)
 
 own-reset-crosstalk:
-	$(call own_need,$(R)/final.odb,reset crosstalk)
-	$(MAKE) --no-print-directory reset-crosstalk
+	$(call own_need,$(R)/$(FINAL_STAGE).odb,reset crosstalk)
+	$(MAKE) --no-print-directory reset-crosstalk CROSSTALK_STAGE=$(FINAL_STAGE)
 
 # Decided proofs of the mutants that the sign-off leaves undecided
 own-mutant-proofs:
@@ -94,14 +100,15 @@ own-scan-flush:
 	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work $(OWN_DIR)/scan --threads $(OWN_THREADS)
 
 # Idle power from two sign-off power runs
-# Both configurations name build/flow/final.def, so FINAL_DEF does not move
-# them. The script reads each report, so a failed run stops it there.
+# Both configurations name the same DEF, so FINAL_DEF does not move them.
+# The script reads each report, so a failed run stops it there.
 own-idle-power:
 	@mkdir -p $(OWN_DIR)
 	@echo "idle power: sign-off power run of the workload, log in $(OWN_DIR)/power_workload.log"
-	-@signoff run signoff/bwp_chip.toml --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_workload \
+	-@signoff run $(SIGNOFF_CONFIG) --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_workload \
 	    > $(OWN_DIR)/power_workload.log 2>&1
 	@echo "idle power: sign-off power run of the idle gap, log in $(OWN_DIR)/power_idle.log"
-	-@signoff run signoff/bwp_chip_idle.toml --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_idle \
+	-@signoff run $(SIGNOFF_IDLE_CONFIG) --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_idle \
 	    > $(OWN_DIR)/power_idle.log 2>&1
-	python3 scripts/check_idle_power.py $(OWN_DIR)/power_workload/report.json $(OWN_DIR)/power_idle/report.json
+	python3 scripts/check_idle_power.py $(OWN_DIR)/power_workload/report.json $(OWN_DIR)/power_idle/report.json \
+	    --configs $(SIGNOFF_CONFIG) $(SIGNOFF_IDLE_CONFIG)

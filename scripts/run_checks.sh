@@ -25,9 +25,10 @@ step() {
 
 # Require the sign-off verdict line, since a crash can still exit 0
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/bwp_chip.toml "$@" --out "$out" > "$out.log" 2>&1
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
     local status=$?
     tail -25 "$out.log"
     [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log"
@@ -38,12 +39,19 @@ mkdir -p build/checks
 step "model unit tests" python3 -m pytest -q model
 step "cases are current" make -s cases-current
 step "sign-off lock, design, bench, coverage and mutants" \
-    signoff_step build/checks/signoff_bench --only lock,design,bench,coverage,mutants
+    signoff_step signoff/bwp_chip.toml build/checks/signoff_bench --only lock,design,bench,coverage,mutants
 step "alarm latency from the FIFO read" make -s alarm-test
 step "flow through placement" make -s ci-flow
 step "equivalence of the placed netlist" make -s equiv
 step "early sign-off on the placed design" \
-    signoff_step build/checks/signoff_early --early build/flow/5_place.def
+    signoff_step signoff/bwp_chip.toml build/checks/signoff_early --early build/flow/5_place.def
+
+# Release 1.1: the patched sources and the ECO on the synthesized netlist
+step "release 1.1 sources, model tests and cases" make -s eco-model-tests eco-cases-current
+step "release 1.1 sign-off lock, design, bench, coverage and mutants" \
+    signoff_step signoff/bwp_chip_eco.toml build/checks/signoff_eco_bench --only lock,design,bench,coverage,mutants
+step "release 1.1 alarm latency and hold" make -s eco-alarm-test
+step "release 1.1 ECO on the synthesized netlist, equivalence with its RTL" make -s eco-equiv-netlist
 
 echo
 for name in "${failures[@]}"; do
