@@ -6,15 +6,15 @@
 MUTANT_DIR ?= build/mutant_proofs
 MUTANT_THREADS ?= 2
 EQUIV_MUTANT_SCRIPT := tools/eqcheck/mutant_proof.sh
-EQUIV_MUTANT_INPUTS := $(EQUIV_MUTANT_SCRIPT) formal/mutate.py design.json $(RTL_FILES)
+EQUIV_MUTANT_INPUTS := $(EQUIV_MUTANT_SCRIPT) formal/mutate.py $(DESIGN_JSON) $(RTL_FILES)
 
 # Mutated netlists and their references, one a mutant
 $(MUTANT_DIR)/netlist_m10/done: tools/synth.tcl tools/eqcheck/pads.v constraints/func.sdc $(EQUIV_MUTANT_INPUTS)
-	@TOOL_THREADS=$(MUTANT_THREADS) $(EQUIV_MUTANT_SCRIPT) netlist m10 bwp_chip $(dir $@)
+	@TOOL_THREADS=$(MUTANT_THREADS) DESIGN_JSON=$(DESIGN_JSON) $(EQUIV_MUTANT_SCRIPT) netlist m10 bwp_chip $(dir $@)
 	@touch $@
 
 $(MUTANT_DIR)/netlist_m20/done: $(EQUIV_MUTANT_INPUTS)
-	@TOOL_THREADS=$(MUTANT_THREADS) $(EQUIV_MUTANT_SCRIPT) netlist m20 clk_rst $(dir $@)
+	@TOOL_THREADS=$(MUTANT_THREADS) DESIGN_JSON=$(DESIGN_JSON) $(EQUIV_MUTANT_SCRIPT) netlist m20 clk_rst $(dir $@)
 	@touch $@
 
 # Run one job: name, mutant, unit, constants, expected result

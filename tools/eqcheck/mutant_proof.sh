@@ -5,6 +5,7 @@ cd "$(dirname "$0")/../.."
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 threads=${TOOL_THREADS:-2}
+design=${DESIGN_JSON:-design.json}
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_libs=()
 for master in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -26,7 +27,8 @@ unit_files() {
 # Write the reference of the original RTL
 write_reference() {
     local unit=$1 dir=$2
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$dir/original.txt"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
+        > "$dir/original.txt"
     local libs=(--lib "$cell_lib") extra=()
     if [ "$unit" = bwp_chip ]; then
         for lib in "${sram_libs[@]}"; do libs+=(--lib "$lib"); done
@@ -42,7 +44,7 @@ netlist() {
     local mutant=$1 unit=$2 dir=$3
     rm -rf "$dir"
     mkdir -p "$dir/in"
-    python3 formal/mutate.py "$mutant" --out "$dir/rtl" || return 1
+    python3 formal/mutate.py "$mutant" --out "$dir/rtl" --design "$design" || return 1
     echo "equivalence: synthesis of $mutant as $unit, log in $dir/synth.log"
     local start=$SECONDS
 
