@@ -16,6 +16,18 @@ default). With ``-j2`` the 13 jobs took 85 s on the project's machine, 144 s
 of proofs and 12 s of synthesis added up, so they are not part of
 ``make check``. The times below are those of that run.
 
+The proofs read the RTL that ``design.json`` lists. To prove the mutants on
+the patched copy of release 1.1, you name its design description and a
+folder of its own::
+
+    make eco-sources
+    make -j2 mutant-proofs DESIGN_JSON=build/eco/design.json MUTANT_DIR=build/mutant_proofs_eco
+
+Each edit names a file such as ``rtl/bwp_chip.sv``, and it is applied to
+the one file of the description whose path ends in that name. Keep one
+folder for each description, because a mutated netlist is only rebuilt
+when one of its inputs is newer than it.
+
 .. list-table::
    :header-rows: 1
 

@@ -346,6 +346,8 @@ def main():
     parser.add_argument("job", choices=sorted(JOBS))
     parser.add_argument("--out", required=True, type=Path, help="folder of the job")
     parser.add_argument("--timeout", type=int, default=900, help="seconds, after which the proof fails")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description of the original RTL")
     args = parser.parse_args()
     job = JOBS[args.job]
     out = args.out.resolve()
@@ -355,9 +357,10 @@ def main():
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
-    subprocess.run([sys.executable, str(FORMAL / "mutate.py"), job["mutant"], "--out", str(out / "rtl")],
-                   check=True, stdout=subprocess.DEVNULL)
-    gold_files = [str(ROOT / name) for name in json.loads((ROOT / "design.json").read_text())["files"]]
+    design = args.design.resolve()
+    subprocess.run([sys.executable, str(FORMAL / "mutate.py"), job["mutant"], "--out", str(out / "rtl"),
+                    "--design", str(design)], check=True, stdout=subprocess.DEVNULL)
+    gold_files = [str(ROOT / name) for name in json.loads(design.read_text())["files"]]
     gate_files = (out / "rtl" / "files.txt").read_text().split()
     print(f"proof: {args.job}, {job['mutant']} on {job['unit']}, constraints: {job['constraints']}, "
           f"log in {out}", flush=True)

@@ -69,23 +69,34 @@ MUTANTS = {
 }
 
 
+def locate(name, files):
+    """The design's file that an edit names, such as rtl/bwp_chip.sv in a patched copy"""
+    found = [path for path in files if path == name or path.endswith("/" + name)]
+    if len(found) != 1:
+        sys.exit(f"mutate: FAIL, {name} matches {len(found)} files of the design")
+    return found[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("--out", required=True, type=Path,
                         help="folder for the mutated files and files.txt")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose files are mutated")
     args = parser.parse_args()
     args.out = args.out.resolve()
 
     mutant = MUTANTS[args.mutant]
-    files = json.loads((ROOT / "design.json").read_text())["files"]
+    files = json.loads(args.design.read_text())["files"]
     new_files = mutant.get("new_files", {})
+    edited = {locate(name, files): name for name, _, _ in mutant["edits"]}
 
     # Apply the edits, each to the text that the last edit of the same file left
     texts = {}
     for name, old, new in mutant["edits"]:
         target = new_files.get(name, name)
-        text = texts.get(target, (ROOT / name).read_text())
+        text = texts.get(target, (ROOT / locate(name, files)).read_text())
         count = text.count(old)
         if count != 1:
             sys.exit(f"mutate: FAIL, {old.strip()!r} occurs {count} times in {name}")
@@ -100,10 +111,11 @@ def main():
         print(f"mutate: {args.mutant} writes {path}")
 
     listed = []
-    for name in files:
+    for path in files:
+        name = edited.get(path)
         if name in new_files:
             listed.append(str(args.out / new_files[name]))
-        listed.append(str(args.out / name) if name in texts else str(ROOT / name))
+        listed.append(str(args.out / name) if name in texts else str(ROOT / path))
     (args.out / "files.txt").write_text("\n".join(listed) + "\n")
     print(f"mutate: {args.mutant}, {mutant['change']}")
 
