@@ -135,6 +135,7 @@ ECO_VIEWS := VIEWS_DIR=build/views_eco VIEWS_DEF=$(R)/eco.def VIEWS_NETLIST=$(R)
 ECO_CHECKS := FINAL_DEF=$(R)/eco.def FINAL_NETLIST=$(R)/eco.v FINAL_GDS=$(R)/eco.gds FINAL_STAGE=eco \
               SIGNOFF_CONFIG=signoff/bwp_chip_eco.toml SIGNOFF_IDLE_CONFIG=signoff/bwp_chip_eco_idle.toml \
               SPARE_MAP=build/views_eco/bwp_chip.spares.csv OWN_DIR=build/own_checks_eco \
+              DESIGN_JSON=$(ECO_DESIGN) MUTANT_DIR=build/mutant_proofs_eco \
               OWN_CHECKS="$(OWN_CHECKS) $(ECO_OWN_CHECKS)"
 
 .PHONY: signoff eco-views

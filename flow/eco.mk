@@ -123,3 +123,15 @@ $(foreach corner,$(ECO_REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(eval $(c
 
 .PHONY: eco-paths
 eco-paths: $(foreach corner,$(ECO_REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/eco_paths_$(corner)_$(mode).rpt))
+
+# Close-up of the ECO's routes
+ECO_PICTURE ?= runs/eco_routes.png
+
+$(ECO_PICTURE): $(R)/eco.def $(R)/reports/eco_nets.txt flow/eco_picture.tcl
+	@mkdir -p $(dir $@) $(R)/logs
+	FLOW_DEF=$(R)/eco.def FLOW_ECO_NETS=$(R)/reports/eco_nets.txt FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/eco_picture.tcl > $(R)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(R)/logs/eco_picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)

@@ -76,12 +76,21 @@ def main():
             origin[step] = found
         return found
 
-    # Count the design's flops, spare flops aside
+    # Count the design's flops, unused spare flops aside
+    # A spare flop that an ECO has connected holds state and counts.
+    def drives_logic(name):
+        pins = netlist.instances[name][1]
+        nets = [pins[pin] for pin in ("Q", "Q_N") if pins.get(pin)]
+        return any(load[0] != name for net in nets for load in netlist.loads.get(net, []))
+
     flops = [name for name, (master, pins) in netlist.instances.items() if FLOP.match(master)]
-    spares = [name for name in flops if SPARE.match(name)]
-    flops = [name for name in flops if not SPARE.match(name)]
+    spares = [name for name in flops if SPARE.match(name) and not drives_logic(name)]
+    used = [name for name in flops if SPARE.match(name) and drives_logic(name)]
+    flops = [name for name in flops if name not in set(spares)]
     if spares:
-        print(f"clock gating: {len(spares)} spare flip-flops hold no state and are left out")
+        print(f"clock gating: {len(spares)} unused spare flip-flops hold no state and are left out")
+    if used:
+        print(f"clock gating: {len(used)} spare flip-flops in use count as the design's: {', '.join(used)}")
     if not flops:
         print("clock gating: FAIL, the netlist has no flip-flops")
         return 1
