@@ -107,10 +107,11 @@ def main():
              f"(final DEF SHA-256 ``{def_hash[:16]}``).",
              f"The whole sign-off run {args.signoff_run} (sign-off {report.get('version')}) gave the verdict "
              f"SIGNOFF {report.get('verdict')}{', as a release run' if report.get('release') else ''}."]
-    same_def = checked.get("final.def") == def_hash
+    layout_name = os.path.splitext(os.path.basename(args.def_file))[0]
+    same_def = checked.get(f"{layout_name}.def") == def_hash
     lines.append("It checked this final DEF." if same_def else
                  "It checked another final DEF, so its verdict does not cover these views.")
-    if checked.get("final.gds") == gds_hash:
+    if checked.get(f"{layout_name}.gds") == gds_hash:
         lines.append("It checked this GDS.")
     else:
         lines.append("Its GDS has another checksum than the GDS in the views, so the GDS must be streamed "
@@ -120,7 +121,9 @@ def main():
           f"DEF {'matches' if same_def else 'DIFFERS'}")
 
     # List the open sign-off items
-    rows = pending_rows(args.pending)
+    # Only the rows of the configuration that the report comes from count
+    name = report.get("name", "")
+    rows = [row for row in pending_rows(args.pending) if not name or row[0].split(":")[0] == name]
     pending = list_table(["Item", "Reason"], [[f"``{key}``", reason] for key, reason in rows]) if rows else \
         "The sign-off pending list is empty."
 

@@ -16,7 +16,11 @@
 # again where the new gates need it.
 
 # Spare cells by role
-set eco_group spare_73
+# Group spare_56 stands on a macro edge that grid groups also cover, so the
+# groups left unused still reach every core point within 200 um. Group
+# spare_73, 340 um nearer the counter, would leave a point 246 um from the
+# nearest unused group.
+set eco_group spare_56
 set eco_cells {
     stretch4 flop   sg13g2_dfrbp_1
     bit3     nor_0  sg13g2_nor2_2
