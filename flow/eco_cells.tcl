@@ -186,24 +186,15 @@ proc eco_flop_clock_reset {flop reference} {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Remove nets that the change left without loads
-# A driver that is left alone on its net, such as a tie cell whose inputs
-# were all taken, gets an open output, as an unused spare has.
+# Remove nets that the change left empty
+# A tie cell whose inputs were all taken keeps its output net, so that every
+# cell of the layout stays connected.
 proc eco_drop_empty_nets {} {
     global eco_touched
     set kept {}
     foreach net $eco_touched {
-        if {[llength [eco_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
-            set drivers [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            $net setDoNotTouch 0
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set held [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $iterm disconnect
-                $inst setDoNotTouch $held
-            }
-            puts "ECO: net [$net getName] has no load left and is removed[expr {[llength $drivers] ? ", open at [join $drivers {, }]" : ""}]"
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            puts "ECO: net [$net getName] is left empty and removed"
             odb::dbNet_destroy $net
         } else {
             lappend kept $net

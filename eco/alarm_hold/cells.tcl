@@ -18,7 +18,7 @@
 # Spare cells by role
 # Group spare_56 stands on a macro edge that grid groups also cover, so the
 # groups left unused still reach every core point within 200 um. Group
-# spare_73, 340 um nearer the counter, would leave a point 246 um from the
+# spare_73, 340 um nearer the counter, would leave a point 245 um from the
 # nearest unused group.
 set eco_group spare_56
 set eco_cells {
