@@ -135,3 +135,12 @@ $(ECO_PICTURE): $(R)/eco.def $(R)/reports/eco_nets.txt flow/eco_picture.tcl
 
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
+
+# Table of the nets that the ECO routed again, for the run record
+ECO_NETS_TABLE ?= runs/eco_nets.rst
+
+$(ECO_NETS_TABLE): $(R)/eco.def $(R)/final.def $(R)/reports/eco_nets.txt scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(R)/eco.def --nets $(R)/reports/eco_nets.txt --before $(R)/final.def --output $@
+
+.PHONY: eco-nets
+eco-nets: $(ECO_NETS_TABLE)
