@@ -133,3 +133,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 51.56%
      - 58,164 placed
+   * - :doc:`r12_release_1_1`
+     - dae3fb7
+     - ``make signoff`` from a clean checkout (sign-off run clean7): the 1.0.1 layout rebuilt, the alarm-hold ECO on spare group ``spare_56``
+     - +0.273
+     - 0.00
+     - +0.091
+     - ECO: 14 nets routed incrementally, no overflow
+     - 0 router; sign-off DRC clean
+     - 51.56%
+     - 58,164 placed, none added
