@@ -15,6 +15,11 @@ another layout, such as the placed design::
 
     make own-checks FINAL_DEF=build/flow/5_place.def FINAL_NETLIST=build/flow/5_place.v
 
+``make signoff`` runs them on the layout of release 1.1, the ECO's
+``build/flow/eco.def``, with two more checks of the ECO (``own-eco-equiv``
+and ``own-base-layers``). ``make signoff-1.0.1`` runs the fourteen on the
+final layout of release 1.0.1.
+
 Checks
 ------
 
@@ -41,7 +46,7 @@ Checks
    * - ``own-clock-gating``
      - Share of flip-flops whose clock pin leads back, through buffers and
        inverters, to a clock gate whose enable is not tied high. Spare
-       flip-flops are left out.
+       flip-flops whose outputs drive nothing are left out.
      - At least 90%
      - ``check_clock_gating.py``
    * - ``own-idle-power``
@@ -52,7 +57,8 @@ Checks
      - ``check_idle_power.py``
    * - ``own-spares``
      - Distance from each point of a 10 um grid over the whole core, macros
-       included, to the centre of the nearest spare-cell group
+       included, to the centre of the nearest spare-cell group. After an
+       ECO only groups that are left unused count (``SPARE_MAP``).
      - At most 200 um
      - ``check_spares.py``
    * - ``own-topmetal2``
@@ -120,6 +126,35 @@ Checks
        ``doc/mutant_proofs.rst``)
      - Every job decided, as expected
      - ``formal/``, ``tools/mutants.mk``
+   * - ``own-eco-equiv``
+     - Equivalence of the ECO's routed netlist with the patched RTL
+       (``make eco-equiv``)
+     - Proved equal
+     - ``flow/eco.mk``, ``tools/flow.mk``
+   * - ``own-base-layers``
+     - XOR of every GDS layer below Metal1 (active, poly, contacts,
+       implants, wells, their fill, and every other layer and datatype
+       outside the metal stack) between the layouts before and after the
+       ECO, and the DEF's components (name, cell, status, place,
+       orientation)
+     - No difference
+     - ``check_base_layers.py``
+
+Base layers
+-----------
+
+``check_base_layers.py`` takes the layer and datatype numbers of the metal
+stack (Metal1 to TopMetal2 with their vias, ``Passiv`` and the pad opening,
+in every purpose) from the kit's layer files at run time, and compares
+every other layer and datatype found in either GDS, so a layer that only
+one file holds is compared too. It XORs each in tiles of 250 um, compares
+the shape counts and the texts, and compares the DEF's components. On the
+1.0.1 layout against itself it passes on 18 layers and 242,609
+components in about 2.5 minutes on four threads. On a copy with one
+``sg13g2_nand2_1`` moved by one site (0.48 um) it fails on ``Activ``,
+``GatPoly``, ``Cont`` and ``pSD`` and on the changed component. The
+``prBoundary`` outlines merge into whole rows, so the XOR alone would miss a
+move along a row. The shape counts and the DEF comparison catch it.
 
 Utilization
 -----------
@@ -187,9 +222,13 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r11 (``make signoff`` in a clean checkout of
-commit dc0961b) 13 of the 14 checks passed and ``own-reset-crosstalk``
-failed.
+On the ECO's layout of run r12 (release 1.1, ``make signoff`` in a clean
+checkout of commit dae3fb7) 15 of the 16 checks passed, ``own-idle-power``
+on a second try in a fresh folder of the same build, and
+``own-reset-crosstalk`` failed, as it does on release 1.0.1. The table below
+is of release 1.0.1. On the final layout of run r11 (``make signoff`` in a
+clean checkout of commit dc0961b) 13 of the 14 checks passed and
+``own-reset-crosstalk`` failed.
 
 .. list-table::
    :header-rows: 1

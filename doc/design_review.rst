@@ -194,3 +194,54 @@ the items below.
      - A log excerpt of the r09 record gave a path of the build machine.
      - The excerpt gives the path from the repository.
      - ``runs/r09_handoff_views.rst``.
+
+Release 1.1 findings
+--------------------
+
+The ECO of release 1.1 was read the same way before its layout was signed
+off, against the routed database of release 1.0.1 and the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - E1
+     - Every leaf of the core reset tree around the counter already drives eight loads, the fanout limit, so the spare flop cannot join the leaf of the counter's own flops.
+     - The flop takes its reset from the net of the same tree, at any level, whose nearest pin is closest to the flop among the nets below the limit: ``core_reset_net_2_71``, 27.8 um away.
+     - Run r12: the reset trees report passes (at most 8 loads a net), and recovery and removal at the flop are positive at every corner (``make eco-paths``).
+   * - E2
+     - The inverter that gives the counter's ``count != 0`` stands beside the alarm register, 440 um from the counter. In a first trial with group ``spare_73``, new gates that read its output made that net 539 um long, with a return trip across the output unit.
+     - A spare inverter of the group makes the same signal from the counter's ``count == 0``, and the old inverter is left with an open output.
+     - ``make eco`` in run r12: ``eco_stretch_low_any`` is 21.0 um.
+   * - E3
+     - The spare flop is clocked from the output unit's clock gate by the spare tree, while the counter's four flops sit behind a finer inferred gate whose enable is ``thin | count != 0``. The flop must keep its value whenever that gate would be closed.
+     - The fifth bit's next state is ``thin | (stretch[4] & low bits not zero)``, which is 0 whenever the enable is low, because ``stretch[4]`` is then 0.
+     - The equivalence checker proves both ECO netlists equal to the patched RTL with clock gates as enables (``make eco-equiv``, ``make eco-equiv-netlist``), and sign-off ``rtl`` and ``equiv`` pass (run r12).
+   * - E4
+     - Sign-off runs the bench from the repository's root, where the bench finds the frozen cases, so the patched bench would have checked the 1.1 RTL against the 1.0.1 cases.
+     - The ECO's design description gives every bench run ``+cases=`` of the patched copy, and a case without the alarm hold word fails.
+     - Run r12: all six bench runs report a hold of 16 cycles. With the frozen cases every run fails on the missing hold word.
+   * - E5
+     - The spare flop has no scan input and stays off the chains, so scan can neither set nor read ``stretch[4]``.
+     - None in metal. The integration notes state it: one of 8,783 flops is outside the chains.
+     - ``own-scan-flush`` on the ECO's netlist: the four chains of 2,195 to 2,196 flops flush 256 bits clean.
+   * - E6
+     - The clock-gating check left out every spare flop by name, so the ECO's flop, which holds state, would not be counted.
+     - The check leaves out only spare flops whose outputs drive nothing.
+     - ``own-clock-gating`` on the ECO's netlist: 93.7% of 8,783 flops.
+   * - E7
+     - ``make equiv`` with the patched RTL files rebuilt the design's own synthesis from them, and the ECO's netlist stage then met other gate names.
+     - The design's synthesis reads the frozen RTL whatever the job's RTL is, and a job on other RTL takes its hints from a synthesis of its own.
+     - ``make synth`` after the fix gives the frozen netlist byte for byte (SHA-256 ``e8826fb16470502f``).
+   * - E8
+     - Used by the ECO, group ``spare_73``, the nearest to the counter, left the core point at (1475, 1466) um 245.2 um from the nearest unused group, since no other group lies within 200 um of it.
+     - The ECO takes group ``spare_56``, on a macro edge that grid groups also cover, at the cost of nets up to 785 um long.
+     - ``own-spares`` with the ECO's spare map (run r12): 186.7 um over the 107 unused groups, as before the ECO. The ECO's worst path is +3.070 ns at slow (``make eco-paths``).
+   * - E9
+     - The ECO took all eight loads of the group's first tie cell and left its output open, so the routed netlist held that cell with no pin connected, and sign-off counted it as a removed cell.
+     - The ECO removes only nets that it leaves without any pin, so the tie cell keeps its output net.
+     - Sign-off run ``clean6`` (commit c178c4c) failed the goal ``cells_removed`` at 1; run r12 (``clean7``) passes it at 0.

@@ -11,9 +11,14 @@ test program, or if you place the chip in a larger design. What the chip
 does at its ports is specified in the interface specification, which these
 notes follow.
 
-Figures marked r11 come from the final database of run r11 (the layout
-of commit ed4f491, release 1.0.1) and from its sign-off runs ``record7``
-and ``full2``.
+Release 1.1 is the routed layout of release 1.0.1 with one metal-only ECO,
+which holds the alarm for at least 16 cycles instead of eight (Alarm and
+Spare cells below). Every base layer and every cell is that of release
+1.0.1, so all that these notes give of pads, power, scan and the views
+holds for both releases unless it says otherwise. Figures marked r11 come
+from the final database of run r11 (the layout of commit ed4f491, release
+1.0.1) and from its sign-off runs ``record7`` and ``full2``. Figures marked
+r12 come from the ECO's layout of run r12 (release 1.1).
 
 Pads and bond pads
 ------------------
@@ -205,11 +210,14 @@ Alarm
 
 ``alarm`` is a level that rises within 24 ``clk`` cycles of the FIFO read
 of a pair that completes a thin window (19 cycles in the alarm latency
-test), and stays high for at least eight ``clk`` cycles. Synchronize it in
-the receiver. Timing gives it two ``clk`` cycles less 5.02 ns from its
-launching edge to the pin, and it met that with +2.769 ns at the slow
-corner (r11). It is low in reset and while no
-window is thin.
+test), and stays high until 16 ``clk`` cycles after the read of the last
+such pair, so every pulse lasts at least 16 cycles (release 1.0.1: eight).
+Synchronize it in the receiver. The latency and the output timing are
+those of release 1.0.1: the ECO changes the stretch counter ahead of the
+alarm register, not the register, its clock or its path to the pad. Timing
+gives the pin two ``clk`` cycles less 5.02 ns from its launching edge, and
+it met that with +2.769 ns at the slow corner (r11). It is low in reset and
+while no window is thin.
 
 Configuration packets
 ---------------------
@@ -362,8 +370,23 @@ output to the nets of the change, and leaves the cells' own ``Metal1`` as
 drawn. The power grid on ``TopMetal1`` and ``TopMetal2`` and the seal ring
 stay, and the metal fill is drawn again on the changed layers.
 
+Release 1.1 uses group ``spare_56`` (centre at (1602.6, 1881.6) um in die
+coordinates, 388 um from the stretch counter) for its ECO: the flop, both
+NAND, NOR and inverter cells, and no buffer. That group stands on a macro
+edge that grid groups also cover, so the 107 groups left unused still reach
+every core point within 186.7 um (r12). The group nearest the counter,
+``spare_73``, would have left a point 245.2 um from an unused group. The flop
+keeps its branch of the spare clock tree and takes its reset from
+``core_reset_net_2_71`` of the core reset tree, the nearest net of that
+tree with fewer than eight loads. The flop holds ``u_core.u_out.stretch[4]``,
+which scan cannot set or read: it is one of 8,783 flops, and the 8,782
+others stay on the chains. The group's two buffers stay tied low, and its
+first tie cell, whose eight loads the ECO took, keeps its output net, which
+drives nothing.
+
 ``make views`` writes the map from the final database
-(``scripts/spare_map.py``): ``build/views/bwp_chip.spares.csv`` lists every
+(``scripts/spare_map.py``): ``build/views/bwp_chip.spares.csv``
+(``build/views_eco/`` for release 1.1) lists every
 spare cell with its group, the group's centre, its place, its state (free
 or used), how each input is tied and what each output drives. The committed
 copy is ``doc/spare_map.csv``.
@@ -371,9 +394,10 @@ copy is ``doc/spare_map.csv``.
 .. figure:: ../runs/spare_map.png
    :width: 90%
 
-   Spare-cell groups (red) over the die of run r11, with the core (grey),
-   the SRAM macros (blue), the pad cells and bond pads (brown) and a
-   200 um circle round each group's centre (green).
+   Spare-cell groups (red) over the die of run r12 (release 1.1), with the
+   group that the ECO uses (dark blue, ``spare_56``), the core (grey), the
+   SRAM macros (blue), the pad cells and bond pads (brown) and a 200 um
+   circle round each group's centre (green).
 
 .. include:: spare_map.rst
 

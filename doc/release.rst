@@ -1,54 +1,51 @@
-Release 1.0.1
-=============
+Release 1.1
+===========
 
-Release 1.0.1 of the Tekapo-BWP processor (``bwp_chip``) hands the sealed,
-filled GDS with its pin list and spare-cell map to the package and board
-teams, and the hand-off views to chip integration. The integration notes
-tell you how to use each view. The RTL is that of release 1.0.
+Release 1.1 of the Tekapo-BWP processor (``bwp_chip``) holds the thin-spot
+alarm for at least 16 core cycles after the last thin window, where release
+1.0.1 held it for eight, so that the receiver's synchronizer samples every
+pulse with twice the margin. It hands the sealed, filled GDS with its pin
+list and spare-cell map to the package and board teams, and the hand-off
+views to chip integration. The integration notes tell you how to use each
+view.
 
-The views below come from the final database of run r11, a ``make
-signoff`` in a clean checkout of the release commit dc0961b. Its sign-off
-run ``clean5`` ended with SIGNOFF OPEN, with the mutant bar as its one open
-item, so the design is not signed off. ``signoff run --release`` on the
-working copy's build of the same commit, with the same final DEF (run
-``release2``), ended with SIGNOFF FAIL on the mutant bar alone. ``make views release-note`` writes the tables below afresh from
-the build folder and the sign-off report.
+The change is a metal-only ECO on the routed layout of release 1.0.1: the
+masks below Metal1 are those of release 1.0.1, and no cell is added,
+removed, moved or resized. The views below come from the ECO's database of
+run r12, a ``make signoff`` in a clean checkout, which rebuilds the 1.0.1
+layout from its committed files, applies the ECO and signs off the result
+(see Build for the verdict). ``make views release-note`` with the ECO's
+settings (run r12) writes the tables below afresh from the build folder and
+the sign-off report.
 
-Changes from 1.0
-----------------
+Changes from 1.0.1
+------------------
 
-* Timing. Release 1.0 was closed on the open flow platform's older copy of
-  the standard-cell Liberty (revision 0.1.3), which reads about 0.25 ns
-  faster on the worst paths than the kit's current revision (0.1.4), and
-  sign-off read the platform's Liberty of two SRAMs. On the kit's current
-  views the 1.0 layout misses ``func`` setup at slow by 0.041 ns on four
-  endpoints. Synthesis, the layout flow and sign-off now all read the
-  kit's cell, pad and SRAM Liberty at every corner, and the repairs keep
-  more setup margin. Every slack passes: ``func`` setup +0.273 ns at slow,
-  hold +0.091 ns at fast (1.0: +0.279 and +0.143 ns on the older views).
-  The timing models are written from the current views.
-* Reset trees. The layout tool's repair estimated that switching
-  neighbours could flip 23 nets of the core reset tree. Most of them
-  detoured round the end of a macro that lay between their loads, and the
-  tree's groups are now cut along such macros. Three nets stay flagged,
-  the root net and two upper branches of the core tree, each driven by the
-  largest buffer (see Open items).
-* Mutants. The four survivors that the sign-off command leaves undecided
-  are decided by the project's own proofs (``make mutant-proofs``): none
-  changes an output in functional mode. The sign-off pending row stays
-  until the command itself decides.
-* Scan. The new placement ended one clock branch of chain 0 on the core
-  reset synchronizer's first stage, which then fed a lockup latch. The
-  routed repair now trades such a stage's chain place with the flop before
-  it.
-* The layout has 58,164 cells without fill (1.0: 56,556), 51.6% core
-  utilization, the same die, pads, macros, pin list and spare groups. The
-  spare-cell positions follow the new placement.
+* Function. ``alarm`` now stays high until 16 cycles after the FIFO read of
+  the last pair that completes a thin window (1.0.1: eight). Its latency
+  from the first such read (19 cycles) and its output timing are those of
+  release 1.0.1. The RTL change, a fifth bit of the output formatter's
+  stretch counter loaded with 16, is kept as ``eco/alarm_hold/rtl.patch``
+  beside the frozen RTL, with the specification, model, cases and bench
+  changes in ``eco/alarm_hold/tests.patch``.
+* Layout. Group ``spare_56`` gives the new flop and six gates (two each of
+  NAND, NOR and inverter), and the 107 groups left unused still reach
+  every core point within 200 um. The flop keeps its branch of the spare
+  clock tree and takes its reset from ``core_reset_net_2_71``. Fourteen
+  nets lose their wires and are routed again on Metal2 to Metal5 (one of
+  them, the emptied tie net, needs none now), and the metal fill is drawn
+  again on the changed layers. An XOR of every layer below Metal1 between the two
+  GDS files is empty, and the DEF's components are the same.
+* Test. The ECO's flop has no scan input, so one of 8,783 flops is outside
+  the scan chains, which are unchanged.
+* The netlist of release 1.0.1 fails the equivalence job against the new
+  RTL, and the ECO's netlist passes it.
 
 Views
 -----
 
-``make views`` writes every view into ``build/views/``. The kit gives one
+``make views`` with the ECO's settings (``make eco-views``, as ``make
+signoff`` runs it) writes every view into ``build/views_eco/``. The kit gives one
 set of extraction rules, so there is one SPEF, and sign-off times its slow
 and fast corners on it with every capacitance scaled by 1.12 and 0.88.
 
@@ -64,7 +61,7 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.gds``
      - Sealed and filled layout
      - 153.0 MB
-     - ``0e80ec75cc9a53fab53d3837ab6672d6663166f6e3c8b24afa1787fa5db71958``
+     - ``a2ff3b035ed92c0ea34c629d29627fd4e41c3c075f19b659d0f6d4cdc9c66d73``
    * - ``bwp_chip.lef``
      - Abstract for placement
      - 31.2 kB
@@ -72,23 +69,23 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.v``
      - Netlist of the final layout, without filler cells
      - 7.5 MB
-     - ``7a144752b4afce517cbd18afaa983bb87e8aa30893793047cfef1d612b6a114e``
+     - ``a89d7b0d9f7dfeb8305e02d4a51d019ba5ab9dd630746e7d13d2813f3e77a52a``
    * - ``bwp_chip.slow_1p08V_125C.lib``
      - Timing model, slow corner, maximum RC
      - 132.6 kB
-     - ``ee7aeb2c892113ba07addbdb9e9df32b05cdc58095347c350900a58bbe200d24``
+     - ``a272df6d9409bda1589bac988fb21bd9fa09450ad0f6bea6712667eb11137468``
    * - ``bwp_chip.typ_1p20V_25C.lib``
      - Timing model, typical corner, nominal RC
      - 131.5 kB
-     - ``21241fabaed02b94cb6f35bab0cbecc73978701a5775b2cdca6eab3a0945e986``
+     - ``7ded3f0e0da903a7275bb945c827fc1d0b7436f8e44e9c29c90666b7beb90910``
    * - ``bwp_chip.fast_1p32V_m40C.lib``
      - Timing model, fast corner, minimum RC
      - 131.5 kB
-     - ``488df1dd18dabd3934fe7a361120a25fcb617c5ef41cce0182d901a8bb874b1e``
+     - ``9bc8a5b08ef87527a713994d3c8f87b25dcafc4fa6ae748446d9b9141d930591``
    * - ``bwp_chip.spef``
      - Extraction with the kit's one set of rules (nominal)
      - 74.2 MB
-     - ``c3bc6c85dc78962cc82b2135893ab1285576e3d22ccf92bc1af5799a919844d2``
+     - ``2503d85213adb5c526cd1e6ea73d3db587f702d4e8ffe6b7c6f89b3cb876e294``
    * - ``bwp_chip.func.sdc``
      - Constraints, functional mode
      - 4.4 kB
@@ -104,7 +101,7 @@ and fast corners on it with every capacitance scaled by 1.12 and 0.88.
    * - ``bwp_chip.spares.csv``
      - Spare-cell map
      - 147.1 kB
-     - ``0e9090ea50b41fe8169bcdd896a62dda60cea56770d2a15a78ed5bc216b0c9c9``
+     - ``5e7baa564714d7dba3f84afb1fb1486252c6dc8a42ded5eccf68024248196279``
 
 .. end views
 
@@ -113,15 +110,16 @@ Build
 
 .. begin provenance (written by scripts/release_note.py)
 
-The views were built by ``make views`` from the final database of run r11 (final DEF SHA-256 ``7bf46b3924069d7a``). The whole sign-off run clean5 (sign-off 1.6d) gave the verdict SIGNOFF OPEN. It checked this final DEF. It checked this GDS.
+The views were built by ``make views`` from the final database of run r12 (final DEF SHA-256 ``ced0e0689c0a1713``). The whole sign-off run clean7 (sign-off 1.6d) gave the verdict SIGNOFF OPEN. It checked this final DEF. It checked this GDS.
 
 .. end provenance
 
-``make views-check`` read these views back against the report of
-``record7``, whose timing equals that of ``clean5``: the placer reads the LEF and the netlist, timing analysis of
+``make views-check`` with the ECO's settings read these views back
+against the report of ``record_eco1``, whose timing equals that of
+``clean7``: the placer reads the LEF and the netlist, timing analysis of
 the netlist with the SPEF gives sign-off's slack at every corner in both
 modes, and the timing models' output slacks are up to 0.28 ns lower than
-sign-off's, their input slacks within 0.01 ns of it.
+sign-off's, their input slacks within 0.01 ns of it, as in release 1.0.1.
 
 Open items
 ----------
@@ -135,8 +133,8 @@ Items that the sign-off pending list holds:
 
    * - Item
      - Reason
-   * - ``bwp_chip:mutants:all``
-     - tool: 24 of 30 caught (80%) against 85% (runs mut5, mutbench1 and mut6, sign-off 1.6d). Four survivors fall in classes that the command sets aside or proves by its own rules, but their proofs end without an answer under a 20 s CPU limit, the same in run mut4, in run mut5 with patience = 10, which does not reach that limit, and in run mut6: u_log_ram1 read enable stuck at 1 (reads that no output uses), enable_log stuck at 1 (a power-saving enable), and scan_en stuck at 1 at its pad and test_mode stuck at 0 at the test enable cell (show only when a clock gate test pin rises, which [[inserted]] holds at 0; bench runs with test_mode high and scan_en low or high gave the same pins with and without them). Two no input can show: the log clear address bit 6 inverted (the clear still writes every address while the port accepts no word) and cap_lval never reset (resampled on every pix_clk edge before the port can open). The project's own proofs (make mutant-proofs, run r11) decide all four: none changes an output with test_mode and scan_en at 0; scan_en stuck at 1 shows only with test_mode high and scan_en low, and test_mode stuck at 0 only with both high, where the clock gates' test pins differ from the original's.
+   * - ``bwp_chip_eco:mutants:all``
+     - tool: release 1.1 (the 1.0.1 layout with the alarm-hold ECO) gives the same 24 of 30 caught (80%) against 85% and the same six survivors at the same lines of its patched RTL (sign-off runs full1, clean6 and clean7 of run r12, sign-off 1.6d), none in the changed output formatter: the four that the command sets aside or proves by its own rules end without an answer as in release 1.0.1 (u_log_ram1 read enable stuck at 1, enable_log stuck at 1, scan_en stuck at 1 at its pad, test_mode stuck at 0 at the test enable cell), and the two that no input can show are the log clear address bit 6 inverted and cap_lval never reset. The project's own proofs (make mutant-proofs with DESIGN_JSON=build/eco/design.json, run r12) decide all four on the patched RTL, as for release 1.0.1.
 
 .. end pending
 
@@ -144,14 +142,19 @@ Items of the hand-off itself:
 
 * Three nets of the core reset tree stay flagged by the layout tool's
   crosstalk estimate: the root net at 0.77 of the supply and two upper
-  branches at 0.64 and 0.63 (``make reset-crosstalk``, run r11). They
-  cross most of the core, and the cures tried (wider and spaced wires, a
-  driver for each branch, repeaters) did not clear them. Sign-off checks
-  no crosstalk, and the own check ``own-reset-crosstalk`` fails on them.
+  branches at 0.64 and 0.63 (``make reset-crosstalk``, runs r11 and r12).
+  They cross most of the core, and the cures tried (wider and spaced
+  wires, also in the ECO's route, a driver for each branch, repeaters) did
+  not clear them. Sign-off checks no crosstalk, and the own check
+  ``own-reset-crosstalk`` fails on them.
 * Timing after fill rests on the own check ``own-fill-timing`` (``func``
   setup +0.162 ns at slow and hold +0.065 ns at fast with the fill as
   grounded wires), since sign-off cannot time the fill from the DEF (run
   r08).
+* The ECO's flop has no scan input, so scan can neither set nor read
+  ``stretch[4]``, and the ECO's cells are tested only through the scanned
+  flops that they feed.
+* ``signoff run --release`` was not run on release 1.1.
 * The checksum of the GDS is that of the file that the sign-off run
   above checked. A GDS streamed again from the same DEF differs in the
   dates of its library header.
