@@ -345,8 +345,8 @@ def finish(name, stim, max_runs, expect=None, root=CASES):
     write_hex(os.path.join(folder, "readback.hex"), chip.readback_words(), 5,
               0x10000)
     write_hex(os.path.join(folder, "alarm.hex"), chip.alarms, 8, 0xFFFFFFFF)
-    write_hex(os.path.join(folder, "meta.hex"), [len(stim), chip.ready], 8,
-              0xFFFFFFFF)
+    write_hex(os.path.join(folder, "meta.hex"),
+              [len(stim), chip.ready, model.ALARM_HOLD], 8, 0xFFFFFFFF)
 
     records = sum(len(packets) for _, packets in chip.record_groups)
     print(f"{name}: {len(stim)} words, {chip.line_index} lines, "

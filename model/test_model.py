@@ -1,6 +1,7 @@
 """Hand-worked examples for the reference model"""
 
 import bwp_model as model
+import gen_cases
 
 
 def table(bases):
@@ -157,3 +158,14 @@ def test_register_wrap_and_readback():
     assert chip.readback_packets == [[0x3000, 0x1234, 0x00],
                                      [0x3001, 0xDCBA, 0xFE],
                                      [0x303E, 0x0111, 0x00]]
+
+
+def test_case_meta_carries_alarm_hold(tmp_path):
+    stim = gen_cases.Stim()
+    stim.reset()
+    stim.wait_ready()
+    stim.idle(8)
+    gen_cases.finish("idle", stim, model.MAX_RUNS, root=str(tmp_path))
+    meta = model.read_hex(str(tmp_path / "idle" / "meta.hex"))
+    assert meta[0] == len(stim)
+    assert meta[2:] == [model.ALARM_HOLD, 0xFFFFFFFF]

@@ -537,9 +537,11 @@ module bwp_chip_tb;
 
     // A listed pair must see the alarm high within ALARM_BOUND of the
     // pix_clk edge that samples it, every rise needs a listed pair in the
-    // bound before it, every pulse lasts at least eight clk cycles, and the
-    // alarm falls within nine clk cycles after the bound of the last pair.
+    // bound before it, every pulse lasts at least the case's alarm hold in
+    // clk cycles, and the alarm falls within the hold plus one clk cycle
+    // after the bound of the last pair.
     realtime alarm_bound      = 0.0;
+    int      alarm_hold       = 0;
     realtime alarm_due [$];
     int      alarm_due_index [$];
     realtime last_listed_time = -1.0e9;
@@ -557,7 +559,7 @@ module bwp_chip_tb;
             end
             if (alarm) begin
                 alarm_high++;
-                if ($realtime - last_listed_time > alarm_bound + 9.0 * clk_period)
+                if ($realtime - last_listed_time > alarm_bound + (alarm_hold + 1) * clk_period)
                     fail($sformatf("alarm still high %0.1f ns after the last listed pair",
                                    $realtime - last_listed_time));
                 while (alarm_due.size() > 0 && alarm_due[0] < $realtime) begin
@@ -565,7 +567,7 @@ module bwp_chip_tb;
                     void'(alarm_due_index.pop_front());
                 end
             end
-            if (!alarm && alarm_previous && alarm_high < 8)
+            if (!alarm && alarm_previous && alarm_high < alarm_hold)
                 fail($sformatf("alarm pulse of %0d clk cycles", alarm_high));
             if (alarm_due.size() > 0 && $realtime > alarm_due[0] + alarm_bound) begin
                 fail($sformatf("case %s: alarm not high within %0.1f ns of listed pair %0d",
@@ -915,8 +917,20 @@ module bwp_chip_tb;
 
     // Case files
 
+    // Take the alarm hold from word 2 of the case's meta.hex
+    task automatic take_alarm_hold(input string name, output bit found);
+        found = 1'b0;
+        if (meta[2] == 32'hFFFFFFFF || meta[2] == 32'h0) begin
+            fail($sformatf("case %s: meta.hex has no alarm hold word (word 2)", name));
+            return;
+        end
+        alarm_hold = int'(meta[2]);
+        found = 1'b1;
+    endtask
+
     task automatic load_case(input string name, output bit loaded);
         string folder;
+        bit    found;
 
         loaded = 1'b0;
         folder = {case_root, "/", name};
@@ -928,6 +942,7 @@ module bwp_chip_tb;
         readback_expect[0] = 17'h10000;
         alarm_expect[0]    = 32'hFFFFFFFF;
         meta[0]            = 32'hFFFFFFFF;
+        meta[2]            = 32'hFFFFFFFF;
         $readmemh({folder, "/stim.hex"}, stim);
         $readmemh({folder, "/zone.hex"}, zone_expect);
         $readmemh({folder, "/record.hex"}, record_expect);
@@ -968,6 +983,9 @@ module bwp_chip_tb;
         end
         if (meta[0] != 32'(stim_words))
             fail($sformatf("case %s: meta gives %0d stim words, the file has %0d", name, meta[0], stim_words));
+        take_alarm_hold(name, found);
+        if (!found)
+            return;
         for (int a = 1; a < alarm_pairs; a++)
             if (alarm_expect[a] <= alarm_expect[a - 1]) begin
                 fail($sformatf("case %s: alarm pairs out of order at entry %0d", name, a));
@@ -980,8 +998,8 @@ module bwp_chip_tb;
         if (record_words > 0)
             open_record_group();
         loaded = 1'b1;
-        $display("bench: case %s: %0d stim words, %0d zone, %0d record and %0d readback packets, %0d alarm pairs",
-                 name, stim_words, zone_words / 65, record_words / 5, readback_words / 3, alarm_pairs);
+        $display("bench: case %s: %0d stim words, %0d zone, %0d record and %0d readback packets, %0d alarm pairs, alarm hold %0d clk cycles",
+                 name, stim_words, zone_words / 65, record_words / 5, readback_words / 3, alarm_pairs, alarm_hold);
     endtask
 
     // Place of the idle gap: a line start at least 600 words after the
@@ -1182,6 +1200,14 @@ module bwp_chip_tb;
         int current;
         int last;
         int first;
+        bit found;
+
+        // Take the alarm hold from the workload case, as this run has no case
+        meta[2] = 32'hFFFFFFFF;
+        $readmemh({case_root, "/workload/meta.hex"}, meta);
+        take_alarm_hold("workload", found);
+        if (!found)
+            return;
 
         case_name = "exhaust";
         directed  = 1'b1;

@@ -9,7 +9,6 @@ module core_alarm_tb;
     localparam int  ALARM_MAX    = 1 << 18;
     localparam int  META_MAX     = 16;
     localparam int  LATENCY_MAX  = 24;
-    localparam int  STRETCH      = 8;
     localparam int  STOP_WORDS   = 100;
     localparam int  ERROR_PRINTS = 25;
     localparam real PIX_PERIOD   = 10.0;
@@ -127,6 +126,7 @@ module core_alarm_tb;
     int          alarm_high   = 0;
     bit          alarm_previous = 1'b0;
     int          pulses       = 0;
+    int          alarm_hold   = 0;
     bit          checking     = 1'b0;
 
     always @(posedge clk)
@@ -173,7 +173,8 @@ module core_alarm_tb;
 
     // The first rise gives the fixed latency L (at most 24 cycles). From
     // then on the alarm must be high exactly in the cycles that lie L to
-    // L + 7 cycles after the read of some listed pair.
+    // L + hold - 1 cycles after the read of some listed pair, with the hold
+    // taken from the case.
     always @(negedge clk) begin
         if (checking && rst_n) begin
             bit expected;
@@ -202,7 +203,7 @@ module core_alarm_tb;
                     void'(due_index.pop_front());
                 end
             end
-            if (!alarm && alarm_previous && alarm_high < STRETCH)
+            if (!alarm && alarm_previous && alarm_high < alarm_hold)
                 fail($sformatf("alarm pulse of %0d cycles", alarm_high));
             if (due_edge.size() > 0 && edge_count > due_edge[0] + LATENCY_MAX) begin
                 fail($sformatf("alarm not high %0d cycles after the FIFO read of stim word %0d", LATENCY_MAX, due_index[0]));
@@ -214,13 +215,13 @@ module core_alarm_tb;
             if (latency >= 0) begin
                 expected = 1'b0;
                 foreach (history[h])
-                    if (history[h] + latency <= edge_count && edge_count < history[h] + latency + STRETCH)
+                    if (history[h] + latency <= edge_count && edge_count < history[h] + latency + alarm_hold)
                         expected = 1'b1;
                 if (alarm != expected)
                     fail($sformatf("alarm %b, expected %b with L = %0d (last listed read %0d cycles before)",
                                    alarm, expected, latency, edge_count - last_listed));
             end
-            while (history.size() > 0 && history[0] + LATENCY_MAX + STRETCH + 2 < edge_count)
+            while (history.size() > 0 && history[0] + LATENCY_MAX + alarm_hold + 2 < edge_count)
                 void'(history.pop_front());
             alarm_previous = alarm;
         end
@@ -275,6 +276,7 @@ module core_alarm_tb;
         alarm_expect[0] = 32'hFFFFFFFF;
         meta[0] = 32'h0;
         meta[1] = 32'h0;
+        meta[2] = 32'hFFFFFFFF;
         $readmemh({folder, "/stim.hex"}, stim);
         $readmemh({folder, "/alarm.hex"}, alarm_expect);
         $readmemh({folder, "/meta.hex"}, meta);
@@ -283,8 +285,16 @@ module core_alarm_tb;
         while (alarm_pairs < ALARM_MAX && alarm_expect[alarm_pairs] != 32'hFFFFFFFF)
             alarm_pairs++;
         stop_at = line_end_stop();
-        $display("bench: case %s: %0d stim words, %0d alarm pairs, ready from word %0d, clk period %0.3f ns",
-                 case_name, stim_words, alarm_pairs, meta[1], clk_period);
+
+        // Take the alarm hold from the case
+        if (meta[2] == 32'hFFFFFFFF || meta[2] == 32'h0) begin
+            $display("ERROR case %s: %s/meta.hex has no alarm hold word (word 2)", case_name, folder);
+            $display("BENCH FAIL (no alarm hold in the case)");
+            $finish;
+        end
+        alarm_hold = int'(meta[2]);
+        $display("bench: case %s: %0d stim words, %0d alarm pairs, ready from word %0d, alarm hold %0d cycles, clk period %0.3f ns",
+                 case_name, stim_words, alarm_pairs, meta[1], alarm_hold, clk_period);
         if (stop_at < 0)
             fail("the case has no thin window at column 1,023 followed by a stop");
         else
