@@ -116,7 +116,6 @@ check:
 # Back end after placement, the GDS and hand-off views, and the project's checks
 -include flow/backend.mk
 -include flow/release.mk
--include flow/eco.mk
 -include scripts/checks.mk
 -include tools/layout.mk
 
@@ -124,40 +123,18 @@ check:
 include tools/mutants.mk
 include formal/mutants.mk
 
-# Whole sign-off of release 1.1 from a clean checkout: the routed layout of
-# release 1.0.1, the ECO on it with its GDS and views, the timing with the
-# GDS's metal fill, the sign-off command in both modes at every corner, then
-# the project's checks on the ECO's layout
-SIGNOFF_OUT ?= build/signoff/bwp_chip_eco
+# Whole sign-off from a clean checkout: the routed layout, its GDS and
+# views, the timing with the GDS's metal fill, the sign-off command in both
+# modes at every corner, then the project's checks on the final layout
+SIGNOFF_OUT ?= build/signoff/bwp_chip
 SIGNOFF_CORES ?= 8
-ECO_VIEWS := VIEWS_DIR=build/views_eco VIEWS_DEF=$(R)/eco.def VIEWS_NETLIST=$(R)/eco.v \
-             VIEWS_SPEF=$(R)/reports/eco.spef VIEWS_GDS=$(R)/eco.gds VIEWS_SPARES=$(R)/spares.tsv
-ECO_CHECKS := FINAL_DEF=$(R)/eco.def FINAL_NETLIST=$(R)/eco.v FINAL_GDS=$(R)/eco.gds FINAL_STAGE=eco \
-              SIGNOFF_CONFIG=signoff/bwp_chip_eco.toml SIGNOFF_IDLE_CONFIG=signoff/bwp_chip_eco_idle.toml \
-              SPARE_MAP=build/views_eco/bwp_chip.spares.csv OWN_DIR=build/own_checks_eco \
-              DESIGN_JSON=$(ECO_DESIGN) MUTANT_DIR=build/mutant_proofs_eco \
-              OWN_CHECKS="$(OWN_CHECKS) $(ECO_OWN_CHECKS)"
 
-.PHONY: signoff eco-views
-signoff: backend gds eco-sources eco-netlist eco-gds timing-eco timing-eco-fill eco-views
+.PHONY: signoff
+signoff: backend gds views timing-fill
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@echo "sign-off: whole run of release 1.1, log in $(SIGNOFF_OUT).log"
-	@signoff run signoff/bwp_chip_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	@rm -rf $(SIGNOFF_OUT)
+	@echo "sign-off: whole run, log in $(SIGNOFF_OUT).log"
+	@signoff run signoff/bwp_chip.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(SIGNOFF_OUT).log; \
-	    $(MAKE) --no-print-directory own-checks $(ECO_CHECKS); own=$$?; \
-	    [ $$status -eq 0 ] && [ $$own -eq 0 ]
-
-eco-views: eco-gds
-	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
-
-# Whole sign-off of release 1.0.1, as its release commit ran it
-SIGNOFF_BASE_OUT ?= build/signoff/bwp_chip
-
-.PHONY: signoff-1.0.1
-signoff-1.0.1: backend gds views timing-fill
-	@mkdir -p $(dir $(SIGNOFF_BASE_OUT))
-	@echo "sign-off: whole run of release 1.0.1, log in $(SIGNOFF_BASE_OUT).log"
-	@signoff run signoff/bwp_chip.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BASE_OUT) > $(SIGNOFF_BASE_OUT).log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(SIGNOFF_BASE_OUT).log; \
 	    $(MAKE) --no-print-directory own-checks; own=$$?; \
 	    [ $$status -eq 0 ] && [ $$own -eq 0 ]

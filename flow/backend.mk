@@ -64,7 +64,7 @@ route: $(R)/final.odb
 # A stage named NAME_fill times the database NAME on the extraction with the
 # metal fill.
 report_db = $(patsubst %_fill,%,$(1))
-ROUTED_STAGES := final final_fill eco eco_fill
+ROUTED_STAGES := final final_fill
 define timing_report
 $(R)/reports/$(1)_$(2)_$(3).rpt: $(R)/$(call report_db,$(1)).odb flow/report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
     $(if $(filter $(ROUTED_STAGES),$(1)),$(R)/reports/$(1).spef)
@@ -80,12 +80,10 @@ $(foreach stage,6_cts $(ROUTED_STAGES),$(foreach corner,$(REPORT_CORNERS),$(fore
 
 stage_reports = $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(R)/reports/$(1)_$(corner)_$(mode).rpt))
 
-.PHONY: timing-cts timing-final timing-fill timing-eco timing-eco-fill
+.PHONY: timing-cts timing-final timing-fill
 timing-cts: $(call stage_reports,6_cts)
 timing-final: $(call stage_reports,final)
 timing-fill: $(call stage_reports,final_fill)
-timing-eco: $(call stage_reports,eco)
-timing-eco-fill: $(call stage_reports,eco_fill)
 
 # Reset trees of a routed layout in func, one corner a session
 # The report fails on a tree deeper than the limit, a buffer that repair
@@ -99,7 +97,7 @@ $(R)/reports/reset_$(1)_$(2)_func.rpt: $(R)/$(1).odb $(R)/reports/$(1).spef flow
 	    || { tail -20 $(R)/logs/reset_$(1)_$(2)_func.log; exit 1; }
 	@grep -E 'tree from|release edge|slack .* at|^reset trees' $$@
 endef
-$(foreach stage,final eco,$(foreach corner,$(REPORT_CORNERS),$(eval $(call reset_report,$(stage),$(corner)))))
+$(foreach stage,final,$(foreach corner,$(REPORT_CORNERS),$(eval $(call reset_report,$(stage),$(corner)))))
 
 RESET_STAGE ?= final
 

@@ -19,23 +19,3 @@ bwp_chip,setup_slack_ns,0.273116
 bwp_chip,synth_cells,42213
 bwp_chip,timed_endpoints,56671
 bwp_chip,wire_length_um,5.44279e+06
-bwp_chip_eco,bench_cycles,26381
-bwp_chip_eco,bench_idle_end_ns,131089
-bwp_chip_eco,bench_idle_start_ns,101079
-bwp_chip_eco,bench_line_cycles,512
-bwp_chip_eco,bench_lines_end_ns,202408
-bwp_chip_eco,bench_lines_start_ns,33618
-bwp_chip_eco,cell_area_um2,1.05396e+06
-bwp_chip_eco,core_area_um2,4.95868e+06
-bwp_chip_eco,die_area_um2,8.5264e+06
-bwp_chip_eco,excepted_endpoints,17698
-bwp_chip_eco,exceptions,16
-bwp_chip_eco,hold_slack_ns,0.090946
-bwp_chip_eco,max_delays_ns,8.5
-bwp_chip_eco,multicycles,3
-bwp_chip_eco,period_ns,8.51
-bwp_chip_eco,power_mw,108.281
-bwp_chip_eco,setup_slack_ns,0.273102
-bwp_chip_eco,synth_cells,42220
-bwp_chip_eco,timed_endpoints,56675
-bwp_chip_eco,wire_length_um,5.44606e+06

@@ -50,7 +50,7 @@ own-topmetal2:
 	$(call own_need,$(FINAL_DEF),topmetal2)
 	python3 scripts/check_topmetal2.py $(FINAL_DEF) $(if $(wildcard $(FINAL_GDS)),--gds $(FINAL_GDS))
 
-# After an ECO the reach counts only the groups that are left unused
+# With a spare map, the reach counts only the groups that it lists as unused
 SPARE_MAP ?=
 
 own-spares:
@@ -101,8 +101,11 @@ own-scan-flush:
 
 # Idle power from two sign-off power runs
 # Both configurations name the same DEF, so FINAL_DEF does not move them.
+# Each run starts in an emptied folder of its own, since the command refuses
+# a folder that an earlier, stopped run left a report in.
 # The script reads each report, so a failed run stops it there.
 own-idle-power:
+	@rm -rf $(OWN_DIR)/power_workload $(OWN_DIR)/power_idle
 	@mkdir -p $(OWN_DIR)
 	@echo "idle power: sign-off power run of the workload, log in $(OWN_DIR)/power_workload.log"
 	-@signoff run $(SIGNOFF_CONFIG) --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_workload \

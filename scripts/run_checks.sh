@@ -46,13 +46,6 @@ step "equivalence of the placed netlist" make -s equiv
 step "early sign-off on the placed design" \
     signoff_step signoff/bwp_chip.toml build/checks/signoff_early --early build/flow/5_place.def
 
-# Release 1.1: the patched sources and the ECO on the synthesized netlist
-step "release 1.1 sources, model tests and cases" make -s eco-model-tests eco-cases-current
-step "release 1.1 sign-off lock, design, bench, coverage and mutants" \
-    signoff_step signoff/bwp_chip_eco.toml build/checks/signoff_eco_bench --only lock,design,bench,coverage,mutants
-step "release 1.1 alarm latency and hold" make -s eco-alarm-test
-step "release 1.1 ECO on the synthesized netlist, equivalence with its RTL" make -s eco-equiv-netlist
-
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

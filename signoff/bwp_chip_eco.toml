@@ -1,164 +1,0 @@
-# Chip sign-off configuration of release 1.1
-# Release 1.1 is the routed layout of release 1.0.1 with a metal-only ECO.
-# Everything but the design, the files, [frozen], the goals and the bench
-# run named for power equals the chip's configuration of release 1.0.1.
-include = "signoff/bwp_chip.limits.toml"
-design = "build/eco/design.json"
-# The mutant analysis's proofs on this design need longer than the default time-outs
-patience = 10
-
-[files]
-synth = "build/eco/synth/bwp_chip.v"
-def = "build/flow/eco.def"
-gds = "build/flow/eco.gds"
-
-# The ECO against the routed layout of release 1.0.1
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 changes metal and vias only, on spare cells; the supply grid on the top metals is not touched"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Kit views with the pad ring's cells, which the layout's DEF names
-[platform]
-lef = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-]
-gds = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
-    "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
-    "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
-]
-netlist = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
-    "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
-]
-
-# Kit cell timing and pad cells at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Kit memories, with the kit's timing views at each corner
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-# Board load on the output pads
-[[timing.macro_pin]]
-name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_data_*/pad", "u_pad_alarm/pad", "u_pad_scan_out_*/pad"]
-reason = "the 5 pF board load lies above the pad's Liberty limit of 2.1 pF and within its delay tables"
-
-# Reset
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "scan test bypasses the reset synchronizers, and the tester holds rst_n high while the chains shift"
-
-# Pixel FIFO
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fifo.wr_gray"]
-reason = "Gray-coded write pointer, into the read side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fifo.rd_gray"]
-reason = "Gray-coded read pointer, into the write side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fifo.rd_alive"]
-reason = "level that reports the read side out of reset to the write side"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_fifo.memory"]
-reason = "FIFO words, read only once the synchronized write pointer shows them written"
-
-# Status and handshake flags
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fe_decode.core_ready"]
-reason = "core ready after the memory clear, a level into the pixel domain's synchronizer; the register is clear_done in the RTL and takes the name of the port core_ready that it drives"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_fifo.overflow"]
-reason = "sticky FIFO overflow flag, a level into the core domain's synchronizer"
-
-# Scan, stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains and their lockup latches are stitched after placement, and the scan outputs then leave their tie"
-
-[[allow]]
-what = "latch"
-names = ["u_scan_lockup_*"]
-reason = "lockup latches where a chain passes from one clock branch to another"
-
-# Sustained workload, over the window in which lines arrive
-[power]
-workload = "test=workload,cases=cases"
-from_ns = "lines_start_ns"
-to_ns = "lines_end_ns"
