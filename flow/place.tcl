@@ -225,16 +225,15 @@ proc order_strip {strip} {
             set along [expr {$row % 2 ? -$x : $x}]
             lappend keyed [list $row $along $inst]
         }
-        foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
-            lappend ordered [lindex $item 2]
-        }
+        set branch_order [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+        lappend ordered {*}[move_end_off_sync $branch_order]
     }
     return $ordered
 }
 
-# Keep a synchronizer's first stage off the chain's end
-# It would drive the scan output port, a second path out of a flop that may
-# go metastable.
+# Keep a synchronizer's first stage off the end of a branch
+# The end of a branch drives a lockup latch or the scan output port, a second
+# path out of a flop that may go metastable.
 proc move_end_off_sync {chain} {
     if {![first_sync_stage [lindex $chain end]]} {
         return $chain
@@ -245,7 +244,7 @@ proc move_end_off_sync {chain} {
             return [concat [lreplace $chain $index $index] [list $keeper]]
         }
     }
-    error "a chain holds only synchronizer first stages"
+    error "a clock branch holds only synchronizer first stages"
 }
 
 proc output_net {inst pin} {
