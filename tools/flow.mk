@@ -13,8 +13,8 @@ KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 DESIGN_RTL_FILES := $(call design_files,design.json)
 
-# RTL of the simulation and equivalence jobs, the design's unless an ECO's
-# patched copy is named
+# RTL of the simulation and equivalence jobs, the design's unless another
+# description is named
 DESIGN_JSON ?= design.json
 RTL_FILES := $(call design_files,$(DESIGN_JSON))
 
