@@ -44,16 +44,23 @@ proc pin_arrival {pin} {
 }
 
 # Tell whether a buffer hangs on the clock pad through buffers alone
+# The tree builder may start the tree with inverters, so pairs of them count
+# as buffers, and a net behind an odd number is left out.
 proc on_free_clock {inst} {
     global root_net
+    set inverted 0
     for {set depth 0} {$depth < 32} {incr depth} {
         set input [$inst findITerm A]
-        if {$input eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {$input eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} $master]} {
             return 0
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
         }
         set net [$input getNet]
         if {$net eq $root_net} {
-            return 1
+            return [expr {!$inverted}]
         }
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -183,7 +190,7 @@ set target [expr {$core_mean - $below_mux - $mux_delay}]
 lassign [centre [list $pixel_mux]] mux_x mux_y
 set candidates {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || ![on_free_clock $inst]} {
+    if {![string match clkbuf* [$inst getName]] || [$inst findITerm X] eq "NULL" || ![on_free_clock $inst]} {
         continue
     }
     set net [[$inst findITerm X] getNet]
