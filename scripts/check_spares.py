@@ -17,6 +17,7 @@ from design_files import layout_lefs, read_def, read_lef
 LIMIT_UM = 200.0
 STEP_UM = 10.0
 SPARE_NAME = re.compile(r"^(spare_\d+)_")
+TIED_INPUT = re.compile(r"^\S+ (low from spare_\d+_tie_\d+|on the spare clock tree \(\S+\))$")
 
 
 def listed_spares(path):
@@ -34,6 +35,8 @@ def main():
     parser.add_argument("--spares", default="build/flow/spares.tsv", help="spare-cell map from the back end")
     parser.add_argument("--config", default="flow/config.tcl", help="the flow's settings")
     parser.add_argument("--map", help="spare-cell map (CSV) with each cell's state; groups with a used cell are left out")
+    parser.add_argument("--all-free", action="store_true",
+                        help="fail on a used group or an input that is not tied low or on the spare clock tree")
     args = parser.parse_args()
 
     print(f"spares: reading {args.def_file}")
@@ -72,6 +75,15 @@ def main():
             print(f"spares: FAIL, {args.map} has states other than free and used: {sorted(states - {'free', 'used'})}")
             return 1
         used = sorted({row["group"] for row in rows if row["state"] == "used"})
+        if args.all_free:
+            loose = [f"{row['instance']} {pin.strip()}" for row in rows for pin in row["inputs"].split(";")
+                     if pin.strip() and not TIED_INPUT.match(pin.strip())]
+            print(f"spares: {len({row['group'] for row in rows})} groups and {len(rows)} cells in {args.map}")
+            if used or loose:
+                print(f"spares: FAIL, {len(used)} used groups ({', '.join(used[:5]) or 'none'}) and "
+                      f"{len(loose)} inputs not tied off ({'; '.join(loose[:3]) or 'none'})")
+                return 1
+            print("spares: every group is free, with its inputs tied low and its flop on the spare clock tree")
         groups = {name: group for name, group in groups.items() if group not in used}
         print(f"spares: {len(used)} groups with a used cell left out ({', '.join(used) or 'none'}), per {args.map}")
     members = {}

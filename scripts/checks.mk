@@ -50,12 +50,13 @@ own-topmetal2:
 	$(call own_need,$(FINAL_DEF),topmetal2)
 	python3 scripts/check_topmetal2.py $(FINAL_DEF) $(if $(wildcard $(FINAL_GDS)),--gds $(FINAL_GDS))
 
-# With a spare map, the reach counts only the groups that it lists as unused
-SPARE_MAP ?=
+# The spare map of the hand-off views; every group must be free and tied off
+SPARE_MAP ?= build/views/bwp_chip.spares.csv
+SPARE_ARGS ?= --all-free
 
 own-spares:
 	$(call own_need,$(FINAL_DEF),spares)
-	python3 scripts/check_spares.py $(FINAL_DEF) --spares $(SPARE_LIST) --config $(CONFIG) $(if $(SPARE_MAP),--map $(SPARE_MAP))
+	python3 scripts/check_spares.py $(FINAL_DEF) --spares $(SPARE_LIST) --config $(CONFIG) $(if $(SPARE_MAP),--map $(SPARE_MAP)) $(SPARE_ARGS)
 
 # The committed pin list against the layout
 PIN_LIST ?= doc/pin_list.csv
