@@ -114,6 +114,32 @@ drc-gds: $(GDS_OUT)
 	$(PYTHON_EXE) flow/gds.py markers $$report --output $(DRC_GDS_DIR)/markers.txt
 	@grep -h 'Density %' $(DRC_GDS_DIR)/*density*.log | sed 's/.*) : //' | tee $(DRC_GDS_DIR)/density.txt
 
+# Antennas of the GDS on a stricter copy of the kit's antenna deck
+# The kit's deck counts a gate as protected by a driver that only a higher
+# metal joins, so it passes the antennas of nets that cross a macro's edge.
+# The copy, made at run time, counts only diodes of more than 0.16 um2. It
+# runs on one core for about 40 minutes, and any marker fails the target.
+KIT_ANTENNA_DECKS := $(KIT_KLAYOUT)/tech/drc/rule_decks
+ANTENNA_DIR := $(RELEASE_DIR)/antenna_$(GDS_NAME)
+
+.PHONY: antenna-strict
+antenna-strict: $(GDS_OUT)
+	@rm -rf $(ANTENNA_DIR)
+	@mkdir -p $(ANTENNA_DIR)
+	@test -f $(KIT_ANTENNA_DECKS)/antenna.drc || { echo "antenna: no deck $(KIT_ANTENNA_DECKS)/antenna.drc"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|" $(KIT_ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@cmp -s $(KIT_ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc && { echo "antenna: the deck was not changed"; exit 1; } || true
+	@echo "antenna: stricter deck on $(GDS_OUT), log in $(ANTENNA_DIR)/run.log"
+	@start=$$SECONDS; \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(GDS_OUT)) -rd topcell=bwp_chip \
+	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/run.log 2>&1 \
+	    || { tail -20 $(ANTENNA_DIR)/run.log; exit 1; }; \
+	echo "antenna: took $$((SECONDS - start)) s"
+	@test -f $(ANTENNA_DIR)/antenna.lyrdb || { echo "antenna: no report"; exit 1; }
+	$(PYTHON_EXE) flow/gds.py markers $(ANTENNA_DIR)/antenna.lyrdb --output $(ANTENNA_DIR)/markers.txt
+	@grep -q '^total  *0$$' $(ANTENNA_DIR)/markers.txt || { echo "antenna: markers in $(ANTENNA_DIR)/markers.txt"; exit 1; }
+
 # Layout picture of the GDS
 $(GDS_PICTURE): $(GDS_OUT) flow/gds.py
 	@mkdir -p $(dir $@)
