@@ -117,6 +117,7 @@ check:
 -include flow/backend.mk
 -include flow/release.mk
 -include scripts/checks.mk
+-include scripts/glitch.mk
 -include tools/layout.mk
 
 # Proofs of the mutants that the sign-off leaves undecided
