@@ -21,14 +21,14 @@ $(R)/6_cts.odb: $(R)/6_cts.inputs
 
 # Global routing stops here on overflow or a setup miss, before any
 # detailed route starts.
-$(R)/7_1_grt.inputs: $(R)/6_cts.odb $(CONFIG) flow/route.tcl FORCE
+$(R)/7_1_grt.inputs: $(R)/6_cts.odb $(CONFIG) flow/route.tcl tools/reset_routing.tcl FORCE
 	$(inputs_hash)
 $(R)/7_1_grt.odb: export FLOW_ROUTE_STEP := global
 $(R)/7_1_grt.odb: $(R)/7_1_grt.inputs
 	$(call run_stage,7_1_grt,route)
 	@grep -E '^Global route|^Antenna repair|GRT-9041|^Design area' $(R)/logs/7_1_grt.log
 
-$(R)/7_route.inputs: $(R)/7_1_grt.odb $(CONFIG) flow/route.tcl FORCE
+$(R)/7_route.inputs: $(R)/7_1_grt.odb $(CONFIG) flow/route.tcl tools/reset_routing.tcl FORCE
 	$(inputs_hash)
 $(R)/7_route.odb: export FLOW_ROUTE_STEP := detailed
 $(R)/7_route.odb: $(R)/7_route.inputs
@@ -45,7 +45,7 @@ $(R)/reports/%.spef: $(R)/%.def flow/extract.tcl $(CONFIG)
 	    > $(R)/logs/extract_$*.log 2>&1 || { tail -20 $(R)/logs/extract_$*.log; exit 1; }
 
 # Repair on the routed wires with the metal fill, filler cells and the final views
-$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl flow/scan_eco.tcl FORCE
+$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl tools/reset_routing.tcl flow/scan_eco.tcl FORCE
 	$(inputs_hash)
 $(R)/final.odb: export FLOW_ROUTE_STEP := finish
 $(R)/final.odb: $(R)/final.inputs

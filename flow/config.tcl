@@ -219,6 +219,18 @@ set reset_tree_fanout 8
 set reset_tree_cells {sg13g2_buf_2 0.06 sg13g2_buf_4 0.12 sg13g2_buf_8 0.25 sg13g2_buf_16 0.5}
 set reset_tree_max_depth 6
 
+# Repeaters split every tree net so that no driver holds more than the
+# reach of planned route, and the router keeps the upper nets within half
+# as much again. The crosstalk estimate flagged reset nets from 900 um of
+# wire up in run r11 (trial k9), but in run r13 it still flagged repeated
+# nets of 600 um (trial t1) and of 300 um with weak drivers (trial t4).
+# With a reach of 300 um and repeaters of at least sg13g2_buf_8 it flagged
+# none (trial t5).
+set reset_tree_reach_um 300.0
+set reset_tree_max_wire_um [expr {1.5 * $reset_tree_reach_um}]
+set reset_tree_repeater_cell sg13g2_buf_8
+set reset_routing_hook tools/reset_routing.tcl
+
 # Spare cells
 # Groups stand along the long edges of every macro, which puts them in the
 # strips and on both sides of each channel, and on a square grid over the

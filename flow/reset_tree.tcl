@@ -116,6 +116,159 @@ proc unbuffer_net {root_net} {
     return [llength $buffers]
 }
 
+# Point at a distance along the planned route back from a load
+# The route leaves the driver across, then runs up or down to the load, so
+# walking back from the load takes the upright leg first.
+proc route_point {from to distance} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set upright [expr {abs($y2 - $y1)}]
+    if {$distance <= $upright} {
+        return [list $x2 [expr {$y2 + ($y1 > $y2 ? $distance : -$distance)}]]
+    }
+    set across [expr {$distance - $upright}]
+    return [list [expr {$x2 + ($x1 > $x2 ? $across : -$across)}] $y1]
+}
+
+proc in_macro {point} {
+    global reset_tree_macros reset_tree_macro_halo
+    lassign $point x y
+    foreach box $reset_tree_macros {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 - $reset_tree_macro_halo && $x < $x2 + $reset_tree_macro_halo
+                && $y > $y1 - $reset_tree_macro_halo && $y < $y2 + $reset_tree_macro_halo} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Spot for a repeater on the route, off the macros
+# Cells cannot stand on a macro, so the spot moves back toward the load in
+# steps until it is clear, or forward past the macro if that reaches the load.
+proc repeater_spot {from to distance} {
+    global reset_tree_step
+    set length [distance $from $to]
+    for {set at $distance} {$at > 0} {incr at -$reset_tree_step} {
+        set point [route_point $from $to $at]
+        if {![in_macro $point]} {
+            return [list $at $point]
+        }
+    }
+    for {set at $distance} {$at < $length} {incr at $reset_tree_step} {
+        set point [route_point $from $to $at]
+        if {![in_macro $point]} {
+            return [list $at $point]
+        }
+    }
+    return [list $length $from]
+}
+
+# Add a repeater that drives some pins from a spot
+proc add_repeater {name spot pins} {
+    global block db reset_tree_cells repeaters repeater_count
+    set master [$db findMaster [lindex $reset_tree_cells 0]]
+    set index [incr repeater_count($name)]
+    set buffer [odb::dbInst_create $block $master ${name}_reset_repeater_$index]
+    set net [odb::dbNet_create $block ${name}_reset_net_repeater_$index]
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign $spot x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend repeaters $buffer
+    return [$buffer findITerm A]
+}
+
+# Repeat a net so that no driver holds more than the reach of wire
+# The loads are joined by a spanning tree of planned routes from the driver.
+# Walking it from the far ends, a repeater goes on an edge where the wire
+# below would pass the reach, and at a branch point where the branches
+# together pass it. Returns the pins and wire that the parent still drives.
+proc repeat_node {name node} {
+    global tree_nodes tree_children reset_tree_reach
+    lassign [dict get $tree_nodes $node] point pin
+    set pins [expr {$pin eq "" ? {} : [list $pin]}]
+    set branches {}
+    foreach child [dict get $tree_children $node] {
+        lassign [repeat_node $name $child] child_pins wire
+        set here [lindex [dict get $tree_nodes $child] 0]
+        set edge [distance $point $here]
+        while {$wire + $edge > $reset_tree_reach} {
+            lassign [repeater_spot $point $here [expr {max($reset_tree_reach - $wire, 0)}]] moved spot
+            if {$moved == 0 && $wire == 0} {
+                break
+            }
+            set child_pins [list [add_repeater $name $spot $child_pins]]
+            set wire 0
+            set here $spot
+            set edge [distance $point $here]
+        }
+        lappend branches [list [expr {$wire + $edge}] $child_pins]
+    }
+    set total 0
+    foreach branch $branches {
+        set total [expr {$total + [lindex $branch 0]}]
+    }
+    foreach branch [lsort -integer -decreasing -index 0 $branches] {
+        lassign $branch wire branch_pins
+        if {$total > $reset_tree_reach && $wire > 0} {
+            set branch_pins [list [add_repeater $name $point $branch_pins]]
+            set total [expr {$total - $wire}]
+        }
+        lappend pins {*}$branch_pins
+    }
+    return [list $pins $total]
+}
+
+proc repeat_net {name net} {
+    global tree_nodes tree_children
+    set driver [$net getFirstOutput]
+    set tree_nodes [dict create 0 [list [location [$driver getInst]] ""]]
+    set index 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set tree_nodes [incr index] [list [location [$iterm getInst]] $iterm]
+        }
+    }
+
+    # Spanning tree from the driver, nearest first
+    set tree_children [dict create 0 {}]
+    set reached {0}
+    set left [lrange [dict keys $tree_nodes] 1 end]
+    while {[llength $left]} {
+        set best {}
+        foreach node $left {
+            set point [lindex [dict get $tree_nodes $node] 0]
+            foreach parent $reached {
+                set length [distance [lindex [dict get $tree_nodes $parent] 0] $point]
+                if {$best eq "" || $length < [lindex $best 0]} {
+                    set best [list $length $parent $node]
+                }
+            }
+        }
+        lassign $best length parent node
+        dict lappend tree_children $parent $node
+        dict set tree_children $node {}
+        lappend reached $node
+        set left [lsearch -all -inline -not -exact $left $node]
+    }
+    lassign [repeat_node $name 0] pins wire
+    foreach iterm $pins {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
 # Build one tree, level by level from the sinks up
 # Each buffer stands at the centre of the loads it drives, and the last
 # one beside the mux.
@@ -180,12 +333,22 @@ proc build_reset_tree {name mux_name} {
         set counts [linsert $counts 0 $groups]
         set fanouts [linsert $fanouts 0 [expr {$low == $high ? $high : "$low-$high"}]]
     }
-    set summary [format "Reset tree %s: %d sinks, %d buffers (%d removed), depth %d, buffers by level from the mux %s, loads %s" \
-        $name $sink_count [llength $tree_buffers] $removed [expr {$level - 1}] [join $counts /] [join $fanouts /]]
-    return [list $root_net $tree_buffers $summary]
+
+    # Repeat the long nets, top level first
+    global repeaters
+    set repeaters {}
+    foreach buffer [lreverse $tree_buffers] {
+        repeat_net $name [[$buffer findITerm X] getNet]
+    }
+    set summary [format "Reset tree %s: %d sinks, %d buffers (%d removed), %d levels, buffers by level from the mux %s, loads %s, %d repeaters" \
+        $name $sink_count [llength $tree_buffers] $removed [expr {$level - 1}] [join $counts /] [join $fanouts /] [llength $repeaters]]
+    return [list $root_net [concat $tree_buffers $repeaters] $summary]
 }
 
 # Build the trees
+set reset_tree_reach [expr {round($reset_tree_reach_um * $dbu)}]
+set reset_tree_macro_halo [expr {round(5.0 * $dbu)}]
+set reset_tree_step [expr {round(10.0 * $dbu)}]
 set reset_tree_macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -207,12 +370,20 @@ detailed_placement
 estimate_parasitics -placement
 
 # Size each buffer for its load, leaves first
+# A repeater takes at least the repeater cell, because on its short net the
+# driver's strength, more than the wire, holds the net against its
+# neighbours.
+set repeater_floor [lsearch -exact $reset_tree_cells $reset_tree_repeater_cell]
 foreach buffer $reset_buffers {
     set load [get_property [get_nets [[[$buffer findITerm X] getNet] getName]] capacitance]
     foreach {cell limit} $reset_tree_cells {
         if {$load <= $limit} {
             break
         }
+    }
+    if {[string match *_reset_repeater_* [$buffer getName]]
+            && [lsearch -exact $reset_tree_cells $cell] < $repeater_floor} {
+        set cell $reset_tree_repeater_cell
     }
     $buffer swapMaster [$db findMaster $cell]
 }

@@ -20,6 +20,7 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $results/reports
+source $reset_routing_hook
 
 # Keep part of each layer for detailed routing
 set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0.0
