@@ -28,8 +28,8 @@ proc say {text} {
 # Walk a reset net down through its buffers
 # Sinks are kept with the number of buffers above them, buffers and load
 # counts by level from the mux.
-proc walk {net level} {
-    global sinks buffers loads
+proc walk {net level start} {
+    global sinks buffers loads stage
     set count 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -37,9 +37,12 @@ proc walk {net level} {
         }
         incr count
         set inst [$iterm getInst]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        keep stage [expr {$arrival - $start}] $pin_name max
         if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
             lappend buffers($level) $inst
-            walk [[$inst findITerm X] getNet] [expr {$level + 1}]
+            walk [[$inst findITerm X] getNet] [expr {$level + 1}] $arrival
         } else {
             lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$level - 1}]]
         }
@@ -65,7 +68,8 @@ foreach {tree mux_name} $reset_trees {
     set sinks {}
     array unset buffers
     array unset loads
-    walk [[$mux findITerm X] getNet] 1
+    set stage {}
+    walk [[$mux findITerm X] getNet] 1 [get_property [get_pins $mux_name/X] arrival_max_rise]
     if {[llength $sinks] == 0} {
         error "reset report: $mux_name drives no sinks"
     }
@@ -114,11 +118,12 @@ foreach {tree mux_name} $reset_trees {
     say "  buffers by level [join $counts /], most loads a net by level [join $most /]"
     say [format "  release edge from the mux output: min %.3f ns at %s, max %.3f ns at %s" {*}$earliest {*}$latest]
     say [format "  slowest edge at a sink %.3f ns at %s" {*}$slowest]
+    say [format "  slowest stage %.3f ns, from the driver's input to %s" {*}$stage]
     say [format "  recovery slack %.3f ns at %s" {*}$recovery]
     say [format "  removal slack %.3f ns at %s" {*}$removal]
 
-    if {$depth > $reset_tree_max_depth} {
-        lappend failures "the $tree tree is $depth buffers deep, more than $reset_tree_max_depth"
+    if {$depth > $reset_tree_max_stages} {
+        lappend failures "the $tree tree is $depth buffers deep, more than $reset_tree_max_stages"
     }
     if {$foreign > 0} {
         lappend failures "the $tree tree holds $foreign buffers that are not its own"
@@ -153,5 +158,5 @@ if {[llength $failures]} {
     close $report
     exit 1
 }
-say "reset trees: passed, at most $reset_tree_max_depth buffers deep and $reset_tree_fanout loads a net, no foreign buffer, no negative recovery or removal slack"
+say "reset trees: passed, at most $reset_tree_max_stages buffers deep and $reset_tree_fanout loads a net, no foreign buffer, no negative recovery or removal slack"
 close $report
