@@ -342,11 +342,20 @@ proc scale_spef {nominal corner scaled} {
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_setup_margin 0.35
+set route_setup_margin 0.5
+set route_setup_goal 0.3
 set route_hold_margin 0.15
 set route_setup_limit -0.05
 set route_repair_rounds 3
 set finish_setup_margin 0.15
+
+# Repair on extracted wires after the routed repair
+# Grounded fill took 0.30 ns of setup slack at the slow corner on the
+# layouts of the repeated reset trees, 3.5% of the period, which the fill
+# share keeps in hand.
+set routed_repair_hook tools/routed_repair.tcl
+set routed_repair_rounds 3
+set routed_repair_fill_share 0.035
 
 # Hand-off views
 # Each corner's views come from a session that loads that corner alone, and

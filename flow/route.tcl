@@ -74,7 +74,9 @@ if {$step eq "global"} {
     # Setup repair keeps the logic and leaves cells where they stand, since
     # rebuilt cones and moved cells take detours through the crowded macro
     # gaps once they are routed. Those detours can take back what a round
-    # gained, so rounds repeat until setup holds on the new routes.
+    # gained, so rounds repeat until setup keeps the goal on the new routes.
+    # Detailed routing takes about 0.3 ns, and a routed layout that misses
+    # setup draws a large repair whose new wires then lose more.
     for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         global_route -start_incremental
         repair_design
@@ -82,7 +84,7 @@ if {$step eq "global"} {
         repair_timing -hold -hold_margin $route_hold_margin
         detailed_placement
         global_route -end_incremental
-        if {[report_slack "round $round"] >= 0.0} {
+        if {[report_slack "round $round"] >= $route_setup_goal} {
             break
         }
     }
@@ -130,6 +132,7 @@ if {$step eq "finish"} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/reports/final_drc.rpt -verbose 1
+    source $routed_repair_hook
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas -report_file $results/reports/final_antenna.rpt]
     puts [format "Repaired: setup %.3f ns, hold %.3f ns on the routed wires and estimates of the new ones" \
