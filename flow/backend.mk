@@ -45,7 +45,7 @@ $(R)/reports/%.spef: $(R)/%.def flow/extract.tcl $(CONFIG)
 	    > $(R)/logs/extract_$*.log 2>&1 || { tail -20 $(R)/logs/extract_$*.log; exit 1; }
 
 # Repair on the routed wires with the metal fill, filler cells and the final views
-$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl tools/reset_routing.tcl tools/routed_repair.tcl flow/scan_eco.tcl FORCE
+$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl tools/reset_routing.tcl tools/routed_repair.tcl FORCE
 	$(inputs_hash)
 $(R)/final.odb: export FLOW_ROUTE_STEP := finish
 $(R)/final.odb: $(R)/final.inputs

@@ -128,7 +128,6 @@ if {$step eq "finish"} {
     repair_design
     repair_timing -setup -setup_margin $finish_setup_margin -skip_remap -skip_cell_moves
     repair_timing -hold -hold_margin $hold_margin
-    source [file join [file dirname [info script]] scan_eco.tcl]
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/reports/final_drc.rpt -verbose 1
