@@ -143,3 +143,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 51.56%
      - 58,164 placed, none added
+   * - :doc:`r13_release_1_2`
+     - 72da0dd
+     - ``make signoff`` from a clean checkout (sign-off run clean8): the folded alarm hold, repeated reset trees, trials t1 to t9
+     - +0.294
+     - 0.00
+     - +0.056
+     - 4,282 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 51.72%
+     - 59,195 placed
