@@ -15,10 +15,9 @@ another layout, such as the placed design::
 
     make own-checks FINAL_DEF=build/flow/5_place.def FINAL_NETLIST=build/flow/5_place.v
 
-``make signoff`` runs them on the layout of release 1.1, the ECO's
-``build/flow/eco.def``, with two more checks of the ECO (``own-eco-equiv``
-and ``own-base-layers``). ``make signoff-1.0.1`` runs the fourteen on the
-final layout of release 1.0.1.
+``make signoff`` runs all fourteen on the final layout after the sign-off
+run. Each check that runs the sign-off command empties its own folder
+first.
 
 Checks
 ------
@@ -57,9 +56,11 @@ Checks
      - ``check_idle_power.py``
    * - ``own-spares``
      - Distance from each point of a 10 um grid over the whole core, macros
-       included, to the centre of the nearest spare-cell group. After an
-       ECO only groups that are left unused count (``SPARE_MAP``).
-     - At most 200 um
+       included, to the centre of the nearest spare-cell group, and the
+       state of every spare cell in the views' spare map (``SPARE_MAP``,
+       ``--all-free``): a used group, or an input that is neither tied low
+       nor on the spare clock tree, fails it
+     - At most 200 um, every group free
      - ``check_spares.py``
    * - ``own-topmetal2``
      - Space between TopMetal2 shapes where one is wider than 5 um and they
@@ -106,8 +107,8 @@ Checks
      - Depth and loads of each reset tree, walked from its mux on the final
        database, buffers that are not the tree's own, and recovery and
        removal slack at the slow and fast corners (``make reset-report``)
-     - At most 6 buffers deep, 8 loads a net, no other buffer, no negative
-       slack
+     - At most 20 buffers deep (levels and repeaters), 8 loads a net, no
+       other buffer, no negative slack
      - ``flow/reset_report.tcl``
    * - ``own-reset-crosstalk``
      - Nets ahead of set and reset pins that the router's repair estimates
@@ -126,35 +127,17 @@ Checks
        ``doc/mutant_proofs.rst``)
      - Every job decided, as expected
      - ``formal/``, ``tools/mutants.mk``
-   * - ``own-eco-equiv``
-     - Equivalence of the ECO's routed netlist with the patched RTL
-       (``make eco-equiv``)
-     - Proved equal
-     - ``flow/eco.mk``, ``tools/flow.mk``
-   * - ``own-base-layers``
-     - XOR of every GDS layer below Metal1 (active, poly, contacts,
-       implants, wells, their fill, and every other layer and datatype
-       outside the metal stack) between the layouts before and after the
-       ECO, and the DEF's components (name, cell, status, place,
-       orientation)
-     - No difference
-     - ``check_base_layers.py``
 
-Base layers
------------
+The depth bound of ``own-reset-tree`` comes from the shift mode's 8.5 ns
+bound from ``rst_n``. With 4.033 ns of slack at slow in run r12 and a
+latest release edge of 2.627 ns, the release edge may reach 5.66 ns less a
+margin of 1 ns. The repeated core tree of run r13 released its latest
+sink at 2.964 ns after 17 buffers, with a slowest stage of 0.498 ns, so
+three more such stages stay inside that budget.
 
-``check_base_layers.py`` takes the layer and datatype numbers of the metal
-stack (Metal1 to TopMetal2 with their vias, ``Passiv`` and the pad opening,
-in every purpose) from the kit's layer files at run time, and compares
-every other layer and datatype found in either GDS, so a layer that only
-one file holds is compared too. It XORs each in tiles of 250 um, compares
-the shape counts and the texts, and compares the DEF's components. On the
-1.0.1 layout against itself it passes on 18 layers and 242,609
-components in about 2.5 minutes on four threads. On a copy with one
-``sg13g2_nand2_1`` moved by one site (0.48 um) it fails on ``Activ``,
-``GatPoly``, ``Cont`` and ``pSD`` and on the changed component. The
-``prBoundary`` outlines merge into whole rows, so the XOR alone would miss a
-move along a row. The shape counts and the DEF comparison catch it.
+The ``--all-free`` state check failed, as it must, on the spare map of
+release 1.1, where the ECO used group ``spare_56`` and drove 12 of its
+inputs.
 
 Utilization
 -----------
@@ -222,13 +205,9 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the ECO's layout of run r12 (release 1.1, ``make signoff`` in a clean
-checkout of commit dae3fb7) 15 of the 16 checks passed, ``own-idle-power``
-on a second try in a fresh folder of the same build, and
-``own-reset-crosstalk`` failed, as it does on release 1.0.1. The table below
-is of release 1.0.1. On the final layout of run r11 (``make signoff`` in a
-clean checkout of commit dc0961b) 13 of the 14 checks passed and
-``own-reset-crosstalk`` failed.
+On the final layout of run r13 (release 1.2, ``make signoff`` in a clean
+checkout of commit 72da0dd) all 14 checks passed. Releases 1.0.1 and 1.1
+(runs r11 and r12) had failed ``own-reset-crosstalk`` on three reset nets.
 
 .. list-table::
    :header-rows: 1
@@ -239,36 +218,32 @@ clean checkout of commit dc0961b) 13 of the 14 checks passed and
    * - Plan
      - Passed
    * - Utilization
-     - 51.56%
+     - 51.72%
    * - Clock gating
-     - 93.7%, 8,233 of 8,782 flip-flops. The 508 of the pixel domain trace back to
-       the test clock mux and 41 to the free ``clk``.
+     - 93.7% of 8,783 flip-flops
    * - Idle power
-     - 7.3%, 3.926 mW against 53.946 mW of standard-cell power
+     - 7.4%, 4.004 mW against 54.388 mW of standard-cell power
    * - Spares
-     - 186.7 um from the farthest core point, 108 groups
+     - 186.7 um from the farthest core point, all 108 groups free and tied off
    * - TopMetal2
-     - No space under 5 um. The closest pair beside a wide line is 5.000 um
-       apart, at (1459.7, 2587.7) um in the DEF and at (232.5, 1694.9) um
-       in the GDS with the pad cells.
+     - No space under 5 um beside a wide line
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
    * - Timing after fill
-     - ``func`` setup +0.162 ns at slow (+0.273 ns without fill), hold
-       +0.065 ns at fast (+0.091 ns without)
+     - ``func`` setup +0.177 ns at slow (+0.293 ns without fill), hold
+       +0.058 ns at fast (+0.056 ns without)
    * - Reset outputs
      - Passed
    * - Scan flush
-     - Passed, chains of 2,195, 2,196, 2,195 and 2,196 flip-flops
+     - Passed, chains of 2,195, 2,196, 2,196 and 2,196 flip-flops
    * - Pin list
      - Passed, the committed list matches all 78 pads
    * - Reset trees
-     - Passed: core 1,191 buffers, 5 deep, pixel 76, 4 deep, at most 8
-       loads a net, no other buffer, recovery +4.531 ns at slow and removal
-       +0.540 ns at fast
+     - Passed: core 1,329 buffers, 17 deep, pixel 83, 8 deep, at most 8
+       loads a net, no other buffer, recovery +4.453 ns at slow and removal
+       +0.422 ns at fast
    * - Reset crosstalk
-     - Failed: 3 flagged nets, ``core_reset_net_5_0`` at 0.77 of the
-       supply, ``core_reset_net_3_2`` at 0.64 and ``core_reset_net_3_17``
-       at 0.63 (on r10: 19 nets, the worst at 0.75)
+     - Passed, no flagged net (releases 1.0.1 and 1.1: 3 nets, the root
+       net at 0.77 of the supply)
    * - Mutant proofs
      - Passed, 13 jobs decided as expected

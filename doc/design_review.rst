@@ -245,3 +245,47 @@ off, against the routed database of release 1.0.1 and the patched RTL.
      - The ECO took all eight loads of the group's first tie cell and left its output open, so the routed netlist held that cell with no pin connected, and sign-off counted it as a removed cell.
      - The ECO removes only nets that it leaves without any pin, so the tie cell keeps its output net.
      - Sign-off run ``clean6`` (commit c178c4c) failed the goal ``cells_removed`` at 1; run r12 (``clean7``) passes it at 0.
+
+Release 1.2 findings
+--------------------
+
+Release 1.2 takes the ECO of release 1.1 into the RTL and rebuilds the
+layout from synthesis. Each finding below is a fault of release 1.0.1 or
+1.1 that the revision answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - F1
+     - Release 1.1 kept its RTL and test change as patches on a copy of the frozen sources, so the base layout stayed buildable but the function lived outside ``rtl/``, and a patch applied to folded files fails.
+     - The alarm hold is folded into ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` (commits f45ec19 and 997f886), and the ECO flow and its configurations leave the tree. Releases 1.0.1 and 1.1 are rebuilt from their own commits.
+     - ``make check`` on the folded sources (7 of 7, run r13); sign-off ``bench`` 10 of 10 and ``coverage`` 3 of 3 in clean8; ``own-mutant-proofs`` decides the four undecided survivors.
+   * - F2
+     - The crosstalk estimate of the routed repair flagged three upper nets of the core reset tree in releases 1.0.1 and 1.1 (the root net at 0.77 of the supply). Wider spacing, split top drivers and one repeater halfway had not cleared them.
+     - Every tree net is repeated every 300 um of planned route, off the macros, with repeaters of at least ``sg13g2_buf_8``, and the router keeps the upper nets within 450 um.
+     - ``own-reset-crosstalk``: no flagged net (run r13, trial ``t5`` and clean8). ``own-reset-tree`` within the new bound of 20 buffers (commit f0960ef), recovery +4.453 ns at slow.
+   * - F3
+     - The estimate had no measured answer, and the receiving team holds release 1.1's database.
+     - ``make reset-glitch`` simulates a reset net at transistor level, with its extracted RC and couplings, the neighbours switching together and the loads from the kit's netlists, at slow and fast.
+     - Release 1.1: ``core_reset_net_5_0`` fails the 30% input limit at fast (30.7% at ``core_reset_4_4``, no load flips), the other two pass. Release 1.2: its longest upper net passes (9.6% at fast). Coupling scaled by four flips a load and fails the target.
+   * - F4
+     - The stitcher moved a synchronizer's first stage only off a chain's end, so a clock branch could still end on one ahead of a lockup latch, and a routed repair had to trade its place.
+     - Each branch's order keeps such a stage off its end, and the routed repair leaves the flow.
+     - Trials ``t1`` to ``t4`` of run r13: the repair swapped no stage. Sign-off ``crossings`` passes (clean8).
+   * - F5
+     - Release 1.1 left one state flop outside the scan chains and one spare group used.
+     - The fifth stretch flop is synthesized with the other four, behind their clock gate, reset by the core tree and stitched into a chain. All 108 spare groups are free.
+     - ``own-scan-flush``: 8,783 flops on the four chains, each flushed clean; ``own-spares`` with ``--all-free``: 108 groups free and tied off, reach 186.7 um (clean8).
+   * - F6
+     - With the repeated trees the routed layout missed setup by 0.373 ns at slow (0.675 ns with fill), after a routed repair of 1,355 resizes and 580 buffers whose new wires lost more than it gained.
+     - The global-route repair aims at 0.5 ns and repeats until 0.3 ns holds, and a repair on extracted wires follows the routed repair.
+     - Run r13: ``func`` setup +0.293 ns at slow and hold +0.056 ns at fast in the flow's reports, +0.177 ns with fill (``own-fill-timing``).
+   * - F7
+     - In run r12 ``own-idle-power`` failed on a report that a stopped run had left in its folder.
+     - The check empties its two sign-off folders before it runs.
+     - Run r13 (``clean8``): ``own-idle-power`` passes at 7.4% on the first try.

@@ -11,14 +11,14 @@ test program, or if you place the chip in a larger design. What the chip
 does at its ports is specified in the interface specification, which these
 notes follow.
 
-Release 1.1 is the routed layout of release 1.0.1 with one metal-only ECO,
-which holds the alarm for at least 16 cycles instead of eight (Alarm and
-Spare cells below). Every base layer and every cell is that of release
-1.0.1, so all that these notes give of pads, power, scan and the views
-holds for both releases unless it says otherwise. Figures marked r11 come
-from the final database of run r11 (the layout of commit ed4f491, release
-1.0.1) and from its sign-off runs ``record7`` and ``full2``. Figures marked
-r12 come from the ECO's layout of run r12 (release 1.1).
+Release 1.2 is a full-layer revision with the function of release 1.1:
+the alarm is held for at least 16 cycles. Its pads, pins, supplies and
+clocks are those of releases 1.0.1 and 1.1. Figures marked r13 come from
+the final layout of release 1.2 (run r13). Figures marked r11 were measured
+on release 1.0.1 (run r11, sign-off runs ``record7`` and ``full2``) and not
+again on 1.2. The sign-off command's port, slack and limit checks pass on
+release 1.2 at every corner, so those figures show the margins of a like
+layout, not of this one.
 
 Pads and bond pads
 ------------------
@@ -119,6 +119,67 @@ Load the calibration and log tables and the registers with configuration
 packets before the first line that you want processed. While the core is in
 reset, ``out_clk``, ``out_valid``, ``out_data`` and ``alarm`` are low.
 
+Reset trees and crosstalk
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each synchronized reset reaches its flops through a buffer tree of its own.
+The layout tool's repair estimates whether switching neighbours could flip
+a net ahead of set and reset pins. In releases 1.0.1 and 1.1 it flagged
+three upper nets of the core tree, the root net ``core_reset_net_5_0`` at
+0.77 of the supply. Release 1.2 repeats every tree net every 300 um of
+planned route, and the estimate flags none (r13). The core tree is 17
+buffers deep and the pixel tree 8, and the latest release edge reaches a
+flop 2.986 ns after the reset mux at the slow corner (r13).
+
+``make reset-glitch`` gives the estimate a measured answer. It simulates a
+reset net in ngspice with the kit's models at the slow (1.08 V, 125 C) and
+fast (1.32 V, -40 C) corners: the driving buffer and each load from the
+kit's cell netlists, the net's extracted resistance and capacitance without
+the metal fill, and each coupling capacitance to a neighbour driven by a
+ramp at that neighbour's fastest extracted edge, all neighbours together,
+against the net's resting level. A net passes when no load input moves by
+more than 30% of the supply and no load output by more than 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, net
+     - Worst load input, slow
+     - Worst load input, fast
+     - Worst load output
+     - Result
+   * - 1.1, ``core_reset_net_5_0`` (4,614 um)
+     - 22.3%
+     - 30.7% (0.405 V for 0.47 ns at ``core_reset_4_4``)
+     - 0.1%
+     - Fails the input limit at fast; no load flips
+   * - 1.1, ``core_reset_net_3_2``
+     - 5.6%
+     - 8.5%
+     - 0.0%
+     - Passes
+   * - 1.1, ``core_reset_net_3_17``
+     - 8.5%
+     - 13.7%
+     - 0.0%
+     - Passes
+   * - 1.2, ``core_reset_net_repeater_65`` (572 um, the longest upper net)
+     - 3.4%
+     - 9.6%
+     - 0.0%
+     - Passes
+   * - 1.2, ``core_reset_net_5_0``
+     - 0.5%
+     - 0.7%
+     - 0.0%
+     - Passes
+
+The neighbours are ideal ramps with their full coupling and aligned edges,
+and their own wires and drivers are left out, so the figures bound the
+glitch from above. If you hold release 1.1's database, the root net's far
+loads can see a dip of 30.7% of the supply at the fast corner, which their
+outputs do not pass on.
+
 Clocks
 ------
 
@@ -212,11 +273,9 @@ Alarm
 of a pair that completes a thin window (19 cycles in the alarm latency
 test), and stays high until 16 ``clk`` cycles after the read of the last
 such pair, so every pulse lasts at least 16 cycles (release 1.0.1: eight).
-Synchronize it in the receiver. The latency and the output timing are
-those of release 1.0.1: the ECO changes the stretch counter ahead of the
-alarm register, not the register, its clock or its path to the pad. Timing
+Synchronize it in the receiver. Timing
 gives the pin two ``clk`` cycles less 5.02 ns from its launching edge, and
-it met that with +2.769 ns at the slow corner (r11). It is low in reset and
+it met that with +2.769 ns at the slow corner in release 1.0.1 (r11). It is low in reset and
 while no window is thin.
 
 Configuration packets
@@ -269,7 +328,7 @@ scan outputs are held low.
      - ``scan_in[0]`` (south 1)
      - ``scan_out[0]`` (south 2)
      - 2,195
-     - 6
+     - 5
    * - 1
      - ``scan_in[1]`` (south 5)
      - ``scan_out[1]`` (south 6)
@@ -278,7 +337,7 @@ scan outputs are held low.
    * - 2
      - ``scan_in[2]`` (south 11)
      - ``scan_out[2]`` (south 12)
-     - 2,195
+     - 2,196
      - 4
    * - 3
      - ``scan_in[3]`` (south 15)
@@ -289,12 +348,13 @@ scan outputs are held low.
 The chains were stitched by location after placement, so the order of the
 flops in each chain is that of the netlist (``bwp_chip.v``), from each
 ``scan_in`` pin through the flops' ``SCD`` inputs to its ``scan_out`` pin
-(r11). To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
+(r13). Every one of the design's 8,783 flops is on a chain, and no clock
+branch ends on a synchronizer's first stage. To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
 and clock ``clk`` at up to 25 MHz (40 ns). Apply ``scan_in`` 2 to 16 ns
 after each rising edge of ``clk`` at the pins. ``scan_out`` settles within
 24 ns of each rising edge and holds until the next one.
 ``scan_en`` low with ``test_mode`` high is the capture cycle. A flush of
-256 bits passed through every chain in simulation of the netlist (r11, own
+256 bits passed through every chain in simulation of the netlist (r13, own
 check ``own-scan-flush``). The spare cells are outside the chains.
 
 Board load and drive
@@ -352,7 +412,7 @@ Spare cells
 
 The core holds 108 spare-cell groups for later metal-only ECOs, no core
 point farther than 186.7 um from a group's centre against a limit of 200 um
-(r11). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+(r13). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_inv_2`` and ``sg13g2_buf_2``, one ``sg13g2_dfrbp_1`` flop and two
 ``sg13g2_tielo`` cells. Every gate input, and the flop's ``D`` and
 ``RESET_B``, is tied low by a tie cell of its own group, and every output is
@@ -370,23 +430,14 @@ output to the nets of the change, and leaves the cells' own ``Metal1`` as
 drawn. The power grid on ``TopMetal1`` and ``TopMetal2`` and the seal ring
 stay, and the metal fill is drawn again on the changed layers.
 
-Release 1.1 uses group ``spare_56`` (centre at (1602.6, 1881.6) um in die
-coordinates, 388 um from the stretch counter) for its ECO: the flop, both
-NAND, NOR and inverter cells, and no buffer. That group stands on a macro
-edge that grid groups also cover, so the 107 groups left unused still reach
-every core point within 186.7 um (r12). The group nearest the counter,
-``spare_73``, would have left a point 245.2 um from an unused group. The flop
-keeps its branch of the spare clock tree and takes its reset from
-``core_reset_net_2_71`` of the core reset tree, the nearest net of that
-tree with fewer than eight loads. The flop holds ``u_core.u_out.stretch[4]``,
-which scan cannot set or read: it is one of 8,783 flops, and the 8,782
-others stay on the chains. The group's two buffers stay tied low, and its
-first tie cell, whose eight loads the ECO took, keeps its output net, which
-drives nothing.
+Release 1.1 used group ``spare_56`` for its ECO. Release 1.2 holds that
+change in its RTL, so all 108 groups are free again, their inputs tied low
+and their flops on the spare clock tree and outside the scan chains (r13,
+own check ``own-spares``).
 
 ``make views`` writes the map from the final database
 (``scripts/spare_map.py``): ``build/views/bwp_chip.spares.csv``
-(``build/views_eco/`` for release 1.1) lists every
+lists every
 spare cell with its group, the group's centre, its place, its state (free
 or used), how each input is tied and what each output drives. The committed
 copy is ``doc/spare_map.csv``.
@@ -394,10 +445,9 @@ copy is ``doc/spare_map.csv``.
 .. figure:: ../runs/spare_map.png
    :width: 90%
 
-   Spare-cell groups (red) over the die of run r12 (release 1.1), with the
-   group that the ECO uses (dark blue, ``spare_56``), the core (grey), the
-   SRAM macros (blue), the pad cells and bond pads (brown) and a 200 um
-   circle round each group's centre (green).
+   Spare-cell groups (red) over the die of run r13 (release 1.2), the core
+   (grey), the SRAM macros (blue), the pad cells and bond pads (brown) and a
+   200 um circle round each group's centre (green).
 
 .. include:: spare_map.rst
 

@@ -171,6 +171,17 @@ seen ``pix_lval`` and ``pix_tag`` low together, so that a reset released in
 mid-line or mid-packet never lets a tail in as a line start or a payload
 word in as a header.
 
+Each synchronized reset reaches its flops through a buffer tree of its own,
+built before timing repair and kept from it, with at most eight loads a net
+(the cells' fanout limit). Every net of a tree is repeated every 300 um of
+planned route, off the macros, so that no driver holds a long wire beside
+switching neighbours. The core tree then takes 17 buffers from its mux to
+the farthest flop, and the bound on that depth is 20. It comes from the
+shift mode's 8.5 ns bound from ``rst_n``: with 4.033 ns of slack at slow
+after five levels, whose latest release edge was 2.627 ns, the release edge
+may reach 5.66 ns less a margin of 1 ns, and the repeated tree releases at
+2.964 ns with stages of at most 0.5 ns, so three more stages still fit.
+
 Scan is full scan in four balanced chains from ``scan_in[i]`` to ``scan_out[i]``,
 shifted at 25 MHz on the ``clk`` pad. ``test_mode`` selects ``clk`` for the pixel
 domain, bypasses the reset synchronizers and, with ``scan_en``, holds the
