@@ -44,7 +44,7 @@ proc walk {net level start} {
             lappend buffers($level) $inst
             walk [[$inst findITerm X] getNet] [expr {$level + 1}] $arrival
         } else {
-            lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$level - 1}]]
+            lappend sinks [list $pin_name [expr {$level - 1}]]
         }
     }
     lappend loads([expr {$level - 1}]) $count

@@ -393,8 +393,7 @@ estimate_parasitics -placement
 # Keep the trees' nets from later repair
 # Freed after the placement's repair, the nets were chained again by the
 # later stages (35 buffers deep). Repair may still size the buffers. Kept
-# buffers turned the clock tree builder to inverters, which the test clock
-# hookup cannot follow.
+# buffers turned the clock tree builder to inverters.
 foreach buffer $reset_buffers {
     lappend reset_nets [[$buffer findITerm X] getNet]
 }
