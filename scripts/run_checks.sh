@@ -37,6 +37,7 @@ signoff_step() {
 mkdir -p build/checks
 
 step "model unit tests" python3 -m pytest -q model
+step "script unit tests" python3 -m pytest -q scripts/tests
 step "cases are current" make -s cases-current
 step "sign-off lock, design, bench, coverage and mutants" \
     signoff_step signoff/bwp_chip.toml build/checks/signoff_bench --only lock,design,bench,coverage,mutants
