@@ -137,5 +137,5 @@ signoff: backend gds views timing-fill
 	@echo "sign-off: whole run, log in $(SIGNOFF_OUT).log"
 	@signoff run signoff/bwp_chip.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(SIGNOFF_OUT).log; \
-	    $(MAKE) --no-print-directory own-checks; own=$$?; \
+	    $(MAKE) --no-print-directory own-checks POWER_WORKLOAD=$(SIGNOFF_OUT); own=$$?; \
 	    [ $$status -eq 0 ] && [ $$own -eq 0 ]

@@ -48,12 +48,13 @@ Checks
        flip-flops whose outputs drive nothing are left out.
      - At least 90%
      - ``check_clock_gating.py``
-   * - ``own-idle-power``
+   * - ``own-power``
      - Standard-cell power (total less macro and pad power) in the idle gap
        of the ``labels`` run, over that of the ``workload`` run, both from
-       the sign-off command's power check
+       the sign-off command's power check; and the split of both windows by
+       unit and kind (``power_split.py``), which must add up
      - At most 15%
-     - ``check_idle_power.py``
+     - ``check_power.py``
    * - ``own-spares``
      - Distance from each point of a 10 um grid over the whole core, macros
        included, to the centre of the nearest spare-cell group, and the
@@ -148,20 +149,36 @@ netlist it was sized for, and the floorplan is redone. At placement the
 figure is about 2 to 4 points lower, since the clock tree, hold repair and
 spare cells come later.
 
-Idle power
-----------
+Power
+-----
 
 The sign-off command computes power over the window that the ``[power]``
 table of a configuration names. The chip's configuration names the lines
 window of the ``workload`` run. ``signoff/bwp_chip_idle.toml`` repeats it
 with the ``labels`` run and its idle gap, between the figures
 ``idle_start_ns`` and ``idle_end_ns`` that the run prints once the units
-have drained. ``own-idle-power`` runs each configuration with
-``--only power`` into a folder of its own under ``build/own_checks`` and
-compares the two reports. It fails when the two configurations differ in
+have drained. ``own-power`` runs the idle configuration with
+``--only power`` into a folder of its own under ``build/own_checks``. For
+the workload it reads the whole sign-off run that ``POWER_WORKLOAD`` names,
+which ``make signoff`` sets to its own run, so that the check judges that
+run's figures; left empty, it runs the chip's configuration with
+``--only power`` too. It fails when the two configurations differ in
 anything but ``[power]``, so a change to the chip's configuration is copied
 to the idle one. Both name ``build/flow/final.def``, which ``FINAL_DEF``
 does not move.
+
+Before it judges the figures, the check splits both windows by unit and
+kind with ``scripts/power_split.py`` into
+``build/own_checks/power_split.rst``; a split that fails (a missing file or
+column, an instance that no rule places, parts that do not add up to the
+command's figures) fails the check. A target that a row of
+``signoff/pending`` names under the key ``own-power:ITEM`` is reported as
+open and does not fail the check; a row for a target that is met fails it,
+as the sign-off command treats its own rows. ``scripts/tests`` runs both
+scripts on a small made-up run in ``make check``, and sees each fail on a
+missing column, a missing figure, parts that do not add up, an instance
+that no rule places, a missing activity file, a high idle share and a stale
+pending row.
 
 Timing after fill
 -----------------

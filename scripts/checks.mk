@@ -13,7 +13,7 @@ SIGNOFF_CONFIG ?= signoff/bwp_chip.toml
 SIGNOFF_IDLE_CONFIG ?= signoff/bwp_chip_idle.toml
 
 OWN_CHECKS := own-plan own-utilization own-clock-gating own-topmetal2 own-spares own-clock-slew \
-              own-fill-timing own-reset-outputs own-scan-flush own-idle-power own-pin-list \
+              own-fill-timing own-reset-outputs own-scan-flush own-power own-pin-list \
               own-reset-tree own-reset-crosstalk own-mutant-proofs
 
 # Stop with a clear message when a layout file is missing
@@ -100,19 +100,32 @@ own-scan-flush:
 	$(call own_need,$(FINAL_NETLIST),scan)
 	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work $(OWN_DIR)/scan --threads $(OWN_THREADS)
 
-# Idle power from two sign-off power runs
+# Power targets from two sign-off power runs, the workload's and the idle
+# gap's, and the split of both by unit and kind
 # Both configurations name the same DEF, so FINAL_DEF does not move them.
-# Each run starts in an emptied folder of its own, since the command refuses
-# a folder that an earlier, stopped run left a report in.
-# The script reads each report, so a failed run stops it there.
-own-idle-power:
-	@rm -rf $(OWN_DIR)/power_workload $(OWN_DIR)/power_idle
+# POWER_WORKLOAD names the folder of a whole sign-off run of the same layout
+# (make signoff passes its own); left empty, the check runs the workload's
+# power on its own. Each run starts in an emptied folder of its own, since
+# the command refuses a folder that an earlier, stopped run left a report in.
+# The scripts read each report, so a failed run stops them there.
+POWER_WORKLOAD ?=
+POWER_RUN ?= $(or $(POWER_WORKLOAD),$(OWN_DIR)/power_workload)
+POWER_SPLIT ?= $(OWN_DIR)/power_split.rst
+own-power:
+	$(call own_need,$(FINAL_NETLIST),power)
+	@rm -rf $(OWN_DIR)/power_workload $(OWN_DIR)/power_idle $(POWER_SPLIT)
 	@mkdir -p $(OWN_DIR)
-	@echo "idle power: sign-off power run of the workload, log in $(OWN_DIR)/power_workload.log"
-	-@signoff run $(SIGNOFF_CONFIG) --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_workload \
-	    > $(OWN_DIR)/power_workload.log 2>&1
-	@echo "idle power: sign-off power run of the idle gap, log in $(OWN_DIR)/power_idle.log"
+	@if [ -n "$(POWER_WORKLOAD)" ]; then \
+	    echo "power: workload from the sign-off run in $(POWER_WORKLOAD)"; \
+	else \
+	    echo "power: sign-off power run of the workload, log in $(OWN_DIR)/power_workload.log"; \
+	    signoff run $(SIGNOFF_CONFIG) --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_workload \
+	        > $(OWN_DIR)/power_workload.log 2>&1 || true; \
+	fi
+	@echo "power: sign-off power run of the idle gap, log in $(OWN_DIR)/power_idle.log"
 	-@signoff run $(SIGNOFF_IDLE_CONFIG) --only power -j $(OWN_THREADS) --out $(OWN_DIR)/power_idle \
 	    > $(OWN_DIR)/power_idle.log 2>&1
-	python3 scripts/check_idle_power.py $(OWN_DIR)/power_workload/report.json $(OWN_DIR)/power_idle/report.json \
-	    --configs $(SIGNOFF_CONFIG) $(SIGNOFF_IDLE_CONFIG)
+	python3 scripts/power_split.py --workload $(POWER_RUN) --idle $(OWN_DIR)/power_idle \
+	    --netlist $(FINAL_NETLIST) --run $(POWER_RUN) --out $(POWER_SPLIT)
+	python3 scripts/check_power.py $(POWER_RUN)/report.json $(OWN_DIR)/power_idle/report.json \
+	    --configs $(SIGNOFF_CONFIG) $(SIGNOFF_IDLE_CONFIG) --pending signoff/pending
