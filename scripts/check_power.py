@@ -16,12 +16,18 @@ import tomllib
 
 CHECK = "own-power"
 # Standard-cell power is the total less the macros' and the pads'.
-# Bounds: None for a target that this check does not judge yet.
-CELL_POWER_MW = None          # workload standard-cell power, mW
-TOTAL_POWER_MW = None         # workload power_mw, mW
-MACRO_POWER_MW = None         # workload macro_power_mw, mW
-PAD_POWER_MW = None           # workload pad_power_mw, mW
-IDLE_CELL_POWER_MW = None     # idle standard-cell power, mW
+# Bounds: None for a target that this check does not judge.
+# Release 1.3's power targets, measured on the workload at the typical
+# corner as release 1.2 was (run r13: 54.388 mW in standard cells, 49.734
+# in the memories, 4.596 in the pads, 108.718 in all; idle 4.004):
+# standard cells 16% below 1.2's, memories and pads not above 1.2's (to the
+# next microwatt), the total at most 100 mW, and idle standard-cell power
+# not above 1.2's 4.00 mW and at most 15% of the workload's.
+CELL_POWER_MW = 45.6          # workload standard-cell power, mW
+TOTAL_POWER_MW = 100.0        # workload power_mw, mW
+MACRO_POWER_MW = 49.735       # workload macro_power_mw, mW
+PAD_POWER_MW = 4.596          # workload pad_power_mw, mW
+IDLE_CELL_POWER_MW = 4.00     # idle standard-cell power, mW
 IDLE_SHARE_PCT = 15.0         # idle standard-cell power over the workload's, %
 
 
@@ -137,7 +143,7 @@ def main():
     if opened:
         print(f"power: passed with open items (pending): {', '.join(opened)}")
         return 0
-    print("power: passed, every target met")
+    print("power: passed, every target that it judges met")
     return 0
 
 
