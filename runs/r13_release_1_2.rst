@@ -384,3 +384,13 @@ Not run or open
   on the clean run's build itself.
 * The trials were judged on the flow's own reports and the crosstalk
   report. Only the committed flow had a sign-off run.
+
+Power by unit and kind
+----------------------
+
+``runs/power_r13.rst`` splits this run's power by unit and kind. It was
+generated after the release, by ``scripts/power_split.py`` from the folders
+of sign-off run clean8 (workload window) and of the idle run of its own
+power check, with the run's final netlist, unchanged. Its parts add up to
+the command's figures (108.718 mW in all, 54.388 mW in standard cells; idle
+8.220 and 4.004 mW). ``doc/power.rst`` reads it for release 1.3.
