@@ -49,11 +49,14 @@ Checks
      - At least 90%
      - ``check_clock_gating.py``
    * - ``own-power``
-     - Standard-cell power (total less macro and pad power) in the idle gap
-       of the ``labels`` run, over that of the ``workload`` run, both from
-       the sign-off command's power check; and the split of both windows by
-       unit and kind (``power_split.py``), which must add up
-     - At most 15%
+     - Power on the ``workload`` run and in the idle gap of the ``labels``
+       run, both from the sign-off command's power check: standard cells
+       (total less macro and pad power), the total, the memories, the pads,
+       idle standard cells and their share of the workload's; and the split
+       of both windows by unit and kind (``power_split.py``), which must add
+       up
+     - Standard cells at most 45.6 mW, total at most 100.0 mW, memories and
+       pads not above release 1.2's, idle at most 4.00 mW and 15%
      - ``check_power.py``
    * - ``own-spares``
      - Distance from each point of a 10 um grid over the whole core, macros

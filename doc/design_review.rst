@@ -289,3 +289,39 @@ layout from synthesis. Each finding below is a fault of release 1.0.1 or
      - In run r12 ``own-idle-power`` failed on a report that a stopped run had left in its folder.
      - The check empties its two sign-off folders before it runs.
      - Run r13 (``clean8``): ``own-idle-power`` passes at 7.4% on the first try.
+
+Release 1.3 findings
+--------------------
+
+Release 1.3 recovers power at the same function. The plan review of its
+work list found the items P1 to P5 below; the rows of the work list's own
+items follow as they are done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - P1
+     - The total and standard-cell targets disagreed (46.0 mW of cells and 1.2's 54.33 mW of memories and pads exceed 100.0 mW), and no check read either figure.
+     - The standard-cell target binds at 45.6 mW, memories and pads not above 1.2's, 100.0 mW in all; ``own-power`` judges every target, and a miss stands in ``signoff/pending`` under ``own-power`` with its figure.
+     - ``make own-power`` on the release 1.2 layout (run own_power1, at commit 2559472): three targets open with 1.2's figures, the others met. Open until the release run.
+   * - P2
+     - The power split could not be read from the command's instance table alone: the layout tool's cells carry no unit, and a flop's clock-pin energy lies in its own row, so the command's clock figure leaves out what may be the clock network's largest part.
+     - ``scripts/power_split.py`` places cells without a unit by what they drive (inferred gates by the registers they clock), gives the trees, scan cells, spares and fill rows of their own, and adds an estimate of the registers' clock-pin power from the Liberty and the activity.
+     - Release 1.2: ``runs/power_r13.rst`` (clean8, run r13), parts equal to the command's figures; clock pins 18.318 mW, checked at 4.950 against 5.177 mW on the registers that do not toggle. ``scripts/tests`` sees it fail on a missing column, parts that do not add up, an unplaced instance and a missing activity file. Release 1.3: open.
+   * - P3
+     - Moving clock gates toward their clusters fights idle power and binding limits (fanout 8, the memories' early clock pins, hold at +0.056 ns).
+     - Unit gates stay at the first stage; the tree plan works within those bounds.
+     - Open: the clock network's power, buffers, insertion delay and skew before and after, on the release run.
+   * - P4
+     - Candidates were looser than the locked benches (``out_clk`` on every edge, the alarm bench's view of ``u_fifo``, enable registers and synchronizers that must reopen).
+     - ``doc/power.rst`` lists only changes that keep those: the ``out_clk`` branch, ``u_fifo.rd_valid`` and ``rd_data``, the enable registers and the pointer synchronizers stay on their clocks.
+     - Open: the locked benches on the RTL and both netlists of release 1.3.
+   * - P5
+     - Equivalence and memory assertions as first asked could not work where 1.2 loads registers every cycle from a memory holding its output.
+     - Equivalence only for gates on 1.2's load conditions; assertions by address for memory captures, forwarding excepted; idle-cycle assertions or the own proofs for enable survivors.
+     - Open: the equivalence runs, the address assertions and the mutant run of release 1.3.

@@ -26,6 +26,16 @@ SIGNOFF OPEN, with the mutant bar as the one open item under its 'tool:' row; ev
 not signed off. See [tools/README.rst](tools/README.rst) for the team
 tools that run each step.
 
+**Release 1.3, power recovery: started.** Release 1.3 is to take the same
+function at lower workload power (see `doc/power.rst`). So far it has the
+split of release 1.2's power by unit and kind (`scripts/power_split.py`,
+output in `runs/power_r13.rst`, from sign-off run clean8 of run r13), the
+power targets in the own check `own-power`, and the changes that the split
+supports, each with the power it should save. The design is still release
+1.2's: it misses the power targets, which `signoff/pending` lists under
+`own-power` with release 1.2's figures (below), so `own-power` passes with
+those items open.
+
 ## Releases
 
 | Release | What | Commit | Record |
@@ -72,6 +82,9 @@ run.
 | Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,969 synthesized logic cells at `MAX_RUNS` = 12 (42,298 cells as sign-off counts them); 59,195 placed cells without fill | r13, clean8, 72da0dd |
 | Clock gating | At least 90% of flops behind gates | 93.7% of 8,783 | r13 own checks, 72da0dd |
 | Idle power | At most 15% of the workload's standard-cell power | 7.4% (4.00 mW against 54.39 mW) | r13 own checks, 72da0dd |
+| Standard-cell power (release 1.3) | At most 45.6 mW on the workload at typical, 16% below release 1.2's | 54.388 mW (clock network 35.5 mW of it, `runs/power_r13.rst`); open, in `signoff/pending` | r13, clean8, 72da0dd |
+| Total power (release 1.3) | At most 100.0 mW on the workload, memories and pads not above release 1.2's | 108.718 mW; memories 49.734 mW and pads 4.596 mW, at their bounds; total open, in `signoff/pending` | r13, clean8, 72da0dd |
+| Idle standard-cell power (release 1.3) | Not above 4.00 mW, and at most 15% of the workload's | 4.004 mW; open, in `signoff/pending` | r13 own checks, 72da0dd |
 | Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.72% | r13, clean8 and own checks, 72da0dd |
 | Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r13, clean8, 72da0dd |
 | Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.910% (10.9 mV), `VSS` 0.735% (8.82 mV) at 108.7 mW; at 1.25 times that power 1.137% and 0.919%, against 2% | r13, clean8, 72da0dd |
@@ -93,7 +106,7 @@ it is 1.25 times the figure above.
 - Mutants: 24 of 30 caught against 26. Four survivors lie in classes that
   the sign-off command sets aside or proves, but its proofs end undecided
   under a 20 s CPU limit, which `patience = 10` does not raise (runs mut4
-  to mut6, and again in run r13). The project's own proofs (`make
+  to mut6, in run r13, and again in run mut7 with the same six survivors). The project's own proofs (`make
   mutant-proofs`, `doc/mutant_proofs.rst`) decide all four: none changes
   an output with `test_mode` and `scan_en` at 0, and the two scan mutants
   differ only where a clock gate's test pin would rise. Two more survivors
@@ -114,6 +127,13 @@ it is 1.25 times the figure above.
 - Hold at the fast corner is +0.056 ns, below release 1.1's +0.091 ns, into
   the history memories' data inputs, where the repair on extracted wires
   kept 0.065 ns because more would have cost setup slack.
+- Power (release 1.3): release 1.2 takes 54.388 mW in standard cells
+  against release 1.3's 45.6, 108.718 mW in all against 100.0, and 4.004 mW
+  idle against 4.00 (run r13). The rows stand in `signoff/pending` under
+  `own-power`; `doc/power.rst` lists the changes that should meet them.
+  The split's clock-pin figures are an estimate from the Liberty, checked
+  against the instance table on the registers that do not toggle (4.950
+  against 5.177 mW).
 - The labeler needs line ends at least 64 core cycles apart, as the
   interface specification states, so dense very short lines are not
   specified.
@@ -141,6 +161,7 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 | `make reset-crosstalk` | Every set and reset net that the layout tool's crosstalk estimate flags on the final layout |
 | `make reset-glitch GLITCH_NETS="..."` | Transistor-level simulation of crosstalk on the named reset nets at slow and fast (outside CI) |
 | `make antenna-strict` | The kit's antenna deck, made stricter, on the final GDS (about an hour on one core) |
+| `make own-power` | The power targets from a sign-off power run of the workload and of the idle gap, with the split of both by unit and kind in `build/own_checks/power_split.rst` |
 | `make mutant-proofs` | Decided proofs of the mutants that the sign-off command leaves undecided |
 | `make views-check` | Reads the hand-off views back and compares their timing with a sign-off report |
 | `make release-note` | Fills the release note's tables of views, checksums, verdict and open items |
@@ -158,6 +179,8 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 - `doc/design_review.rst`: the review findings and the test for each.
 - `tests/cases/README.rst`: the testbench's cases.
 - `doc/checks.rst`: the project's own checks.
+- `doc/power.rst`: release 1.3's power targets, where release 1.2's power
+  goes, and the changes that the split supports.
 - `doc/mutant_proofs.rst`: the proofs of the undecided mutants.
 - `doc/integration.rst`: supplies, clocks, reset, port timing, scan and
   views, for the board, package and test engineers, with the pin list
