@@ -392,17 +392,18 @@ Power and IR drop
      - Value
      - Run
    * - Power of the workload, typical corner
-     - 108.3 mW: 53.9 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
-     - r11, sign-off run ``record7``
+     - 108.7 mW: 54.4 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
+       (by unit and kind in ``runs/power_r13.rst``)
+     - r13, sign-off run ``clean8``
    * - Idle (lines stopped, clocks running)
-     - 8.1 mW, of which 3.9 mW standard cells (7.3% of the workload's)
-     - r11, own check ``own-idle-power``
+     - 8.2 mW, of which 4.0 mW standard cells (7.4% of the workload's)
+     - r13, the idle run of its own power check
    * - Static IR drop at the workload's power
-     - ``VDD`` 0.888% (10.7 mV), ``VSS`` 0.654% (7.85 mV), limit 1.6%
-     - r11, sign-off run ``full2``
+     - ``VDD`` 0.910% (10.9 mV), ``VSS`` 0.735% (8.82 mV), limit 1.6%
+     - r13, sign-off run ``clean8``
 
-At 1.2 V the workload takes about 86 mA on ``VDD`` (the cells and macros),
-about 14 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
+At 1.2 V the workload takes about 87 mA on ``VDD`` (the cells and macros),
+about 14.5 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
 pads and leaves out the pads' own current. ``IOVDD`` feeds no logic cell or
 macro, so it was not analysed. Glitch power is not counted, since the
 activity comes from a simulation without cell delays.
