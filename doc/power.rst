@@ -124,15 +124,19 @@ address where the new enable rests on a memory holding its output).
        address in a bench file of its own
    * - Drive each inferred gate's registers from the gate itself, without
        the buffer that the tree builder puts below every gate
-     - The buffers named after their gate's net (1,233 cells) take 2.742;
-       1,225 of them sit right below an inferred gate, one to a gate, each
-       driving 4 to 6 registers (1,239 of the 1,248 gates clock 4 to 7)
-     - 1.0 to 1.5
+     - The buffers named after their gate's net (1,233 cells) take 2.742,
+       1.053 of it their own internal power and 1.688 the switching of the
+       nets they drive, which stays; 1,225 of them sit right below an
+       inferred gate, one to a gate, each driving 4 to 6 registers (1,239
+       of the 1,248 gates clock 4 to 7)
+     - about 1.0
      - Clock tree (flow)
    * - Size the leaf buffers to their loads
-     - 534 leaf buffers take 6.381, most as ``sg13g2_buf_8``, over about
-       eight loads each; part of it is the leaf nets' switching, which stays
-     - up to 1
+     - The 534 leaf buffers of the core and pixel trees take 6.381, most of
+       them ``sg13g2_buf_4``; of the 595 leaf buffers with the spare tree's,
+       2.829 is their internal power and 4.369 the leaf nets' switching,
+       which stays
+     - up to 0.7
      - Clock tree (flow)
    * - Data-driven gates on the pipeline registers of ``win`` and ``col``
        (gates that open where the data differ), or none
@@ -143,8 +147,9 @@ address where the new enable rests on a memory holding its output).
      - Synthesis setting with the workload's activity; weighed after the
        changes above
 
-Together the first six should save about 9 to 10 mW of the 8.8 mW that the
-target needs, so the target is within reach but not with room to spare.
+Together the first six should save about 9.8 mW against the 8.8 mW that
+the target needs, so the target is within reach but with little room to
+spare; the data-driven gates are the reserve.
 Idle power falls by about 1.7 mW with the FIFO gates.
 
 Weighed and not taken
