@@ -34,7 +34,8 @@ power targets in the own check `own-power`, and the changes that the split
 supports, each with the power it should save. The design is still release
 1.2's: it misses the power targets, which `signoff/pending` lists under
 `own-power` with release 1.2's figures (below), so `own-power` passes with
-those items open.
+those items open (run own_power1: `make own-power` on the release 1.2
+layout with sign-off run clean8 as the workload, at commit 2559472).
 
 ## Releases
 
