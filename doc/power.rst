@@ -174,3 +174,23 @@ Weighed and not taken
   unit's report shows such operands.
 - The memories: their power follows their accesses, which every enable
   already limits to valid beats.
+
+Weaknesses of the targets and the split
+---------------------------------------
+
+- The memory and pad bounds are release 1.2's figures rounded up to the
+  next microwatt (49.735 and 4.596 mW against 49.7342 and 4.5955). The
+  memories' internal power follows the slews at their pins, so it moves
+  between layouts of the same RTL: a trial layout of release 1.2's RTL with
+  the spare flops' clock tied off (not committed) read 49.7345 mW, 0.3 uW
+  above release 1.2 and 0.5 uW under the bound. A layout that slows the
+  memories' input slews can miss the bound without any change in accesses.
+- The clock-pin figures are an estimate: the conditional tables are
+  averaged as if each condition held as often, and the slew is one stated
+  value, not each pin's. On the registers that do not toggle it reads 4%
+  under the instance table (4.950 against 5.177 mW).
+- A buffer shared by several rows goes with most of its loads, and the
+  root of the tree with the row that most of the chip's registers fall in,
+  so the clock network by row is an attribution, not a measurement.
+- The activity comes from a simulation without delays: glitches are not
+  counted, in 1.2 or in 1.3.
