@@ -134,7 +134,9 @@ it is 1.25 times the figure above.
   `own-power`; `doc/power.rst` lists the changes that should meet them.
   The split's clock-pin figures are an estimate from the Liberty, checked
   against the instance table on the registers that do not toggle (4.950
-  against 5.177 mW).
+  against 5.177 mW). The memory and pad bounds leave under a microwatt over
+  release 1.2's figures, which layout alone can move (`doc/power.rst`,
+  Weaknesses).
 - The labeler needs line ends at least 64 core cycles apart, as the
   interface specification states, so dense very short lines are not
   specified.
