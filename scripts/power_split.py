@@ -20,11 +20,12 @@ activity annotation of the same run. It lies inside the registers' figure.
 import argparse
 import bisect
 import hashlib
-import json
 import os
 import re
 import sys
 from collections import Counter, defaultdict
+
+from check_power import power_figures
 
 INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 REPORT_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
@@ -276,7 +277,11 @@ def net_names(text):
 
 
 def read_netlist(path):
-    """Instances with their cells and the nets on each pin of a flat Verilog netlist."""
+    """Instances with their cells and the nets on each pin of a flat Verilog netlist.
+
+    Unlike design_files.read_netlist, it keeps the nets of bus concatenations
+    (the memories' pins) and fails on a statement that it cannot read.
+    """
     if not os.path.isfile(path):
         raise Failure(f"no netlist {path}")
     text = open(path).read()
@@ -284,15 +289,11 @@ def read_netlist(path):
     if not body:
         raise Failure(f"{path} holds no module")
     instances = {}
-    ports = {}
     for statement in body.group(1).split(";"):
         words = statement.split()
         if not words:
             continue
         if words[0] in ("wire", "input", "output", "inout"):
-            if words[0] != "wire":
-                for name in re.findall(r"(\\\S+|\w+)\s*$", statement):
-                    ports[name.lstrip("\\")] = words[0]
             continue
         if words[0] == "assign":
             raise Failure(f"{path}: an assign statement, which this script does not read: {statement.strip()[:80]}")
@@ -302,27 +303,21 @@ def read_netlist(path):
         cell, name, pins = match.groups()
         connections = {pin: net_names(nets) for pin, nets in CONNECTION.findall(pins)}
         instances[name.lstrip("\\")] = (cell, connections)
-    return instances, ports
+    return instances
 
 
 # ---------------------------------------------------------------- run files
 
 
-def read_report(folder):
+def read_report(folder, label):
+    """The power check's figures from the run's report, as the power check reads them."""
     path = os.path.join(folder, "report.json")
-    try:
-        report = json.load(open(path))
-    except (OSError, ValueError) as error:
-        raise Failure(f"no readable report {path} ({error})")
-    check = report.get("checks", {}).get("power")
-    if not check:
-        raise Failure(f"{path} has no power check")
-    if check.get("status") != "pass":
-        raise Failure(f"the power check is {check.get('status')} in {path}")
-    figures = {name: value["value"] for name, value in check.get("figures", {}).items()}
+    figures, problem = power_figures(path, label)
+    if problem:
+        raise Failure(problem)
     missing = [name for name in REPORT_FIGURES if name not in figures]
     if missing:
-        raise Failure(f"{path} lacks {', '.join(missing)}")
+        raise Failure(f"{label}: {path} lacks {', '.join(missing)}")
     return figures
 
 
@@ -392,10 +387,9 @@ def read_activity(folder):
 
 
 class Design:
-    def __init__(self, instances, ports, cells):
+    def __init__(self, instances, cells):
         self.instances = instances
         self.cells = cells
-        self.ports = ports
         self.drivers = {}
         self.sinks = defaultdict(list)
         for name, (cell_name, connections) in instances.items():
@@ -552,7 +546,7 @@ def clock_network(design):
 
 
 def clock_gates(design):
-    """The nearest clock gate up each register's clock path, or None, and each gate's parent gate."""
+    """The nearest clock gate up each register's clock path, or None."""
     def source(net):
         seen = set()
         while net not in seen:
@@ -577,18 +571,14 @@ def clock_gates(design):
             net = inputs[0][0]
         return None
 
-    nearest, parent = {}, {}
+    nearest = {}
     for name, (cell_name, connections) in design.instances.items():
         cell = design.cells.get(cell_name)
-        if cell is None or not cell.clock_pins:
+        if cell is None or not cell.sequential:
             continue
         nets = [net for pin in cell.clock_pins for net in connections.get(pin, [])]
-        gate = source(nets[0]) if nets else None
-        if cell.clock_gate:
-            parent[name] = gate
-        elif cell.sequential:
-            nearest[name] = gate
-    return nearest, parent
+        nearest[name] = source(nets[0]) if nets else None
+    return nearest
 
 
 def kind_of(name, cell, cells, network):
@@ -618,7 +608,7 @@ def register_group(name):
 
 
 def split_window(label, folder, design, cells, network, gates):
-    figures = read_report(folder)
+    figures = read_report(folder, label)
     table = read_instances(folder)
     activity = read_activity(folder)
     # Inferred clock gates go with the registers that they clock
@@ -633,10 +623,8 @@ def split_window(label, folder, design, cells, network, gates):
     power = defaultdict(lambda: defaultdict(float))
     counts = Counter()
     clock_pins = defaultdict(float)
-    registers = Counter()
     groups = defaultdict(lambda: [0, 0.0, 0.0, ""])
     still = [0, 0.0, 0.0]
-    window_gates, gate_parent = gates
     under = defaultdict(list)
     ungated = Counter()
     ungated_mw = defaultdict(float)
@@ -647,7 +635,6 @@ def split_window(label, folder, design, cells, network, gates):
         counts[row] += 1
         info = cells.get(cell)
         if info and info.sequential:
-            registers[row] += 1
             rate = None
             for pin in info.clock_pins:
                 key = f"{name}.{pin}"
@@ -665,7 +652,7 @@ def split_window(label, folder, design, cells, network, gates):
                 still[0] += 1
                 still[1] += pin_mw
                 still[2] += internal * 1e3
-            gate = window_gates.get(name)
+            gate = gates.get(name)
             if gate is not None:
                 under[gate].append((info.clock_energy_pj, rate))
             else:
@@ -689,8 +676,7 @@ def split_window(label, folder, design, cells, network, gates):
             raise Failure(f"{label}: no activity on the clock pins of the gate {gate}")
         rate_in = activity[inputs[0]]
         saved = sum(energy * 1e-12 * max(rate_in - rate, 0.0) * 1e3 for energy, rate in loads)
-        gate_rows.append((gate, rows[gate], len(loads), table[gate][4] * 1e3, saved, rate_in,
-                          activity[outputs[0]]))
+        gate_rows.append((gate, rows[gate], len(loads), table[gate][4] * 1e3, saved))
     # The clock network by the row of the registers and memories that it clocks
     # (a shared buffer goes with most of its loads)
     clock_by_row = defaultdict(lambda: [0.0, 0.0, 0])
@@ -709,7 +695,7 @@ def split_window(label, folder, design, cells, network, gates):
         if abs(ours - theirs) > SUM_TOLERANCE * max(abs(theirs), 1.0):
             raise Failure(f"{label}: the parts add up to {ours:.6f} mW against the command's {figure} {theirs:.6f}")
     return {"label": label, "folder": folder, "figures": figures, "power": power, "counts": counts,
-            "clock_pins": clock_pins, "registers": registers, "still": still,
+            "clock_pins": clock_pins, "still": still,
             "gate_rows": gate_rows, "ungated": ungated, "clock_by_row": clock_by_row, "ungated_mw": ungated_mw, "groups": groups, "instances": len(table)}
 
 
@@ -726,7 +712,7 @@ def row_order(windows):
     return list(UNITS) + [CLOCK_TREE, RESET_TREES, SCAN, SPARES, FILL] + memories + [PADS]
 
 
-def rst_table(header, rows, widths=None):
+def rst_table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
@@ -890,13 +876,13 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText report to write")
     args = parser.parse_args()
     try:
-        instances, ports = read_netlist(args.netlist)
+        instances = read_netlist(args.netlist)
         libraries = read_libraries(args.workload)
         if [digest(path) for path in read_libraries(args.idle)] != [digest(path) for path in libraries]:
             raise Failure("the two runs read different Liberty files")
         # The pad ring's fillers, corners and bond pads need no Liberty
         cells = read_cells(libraries, {cell for name, (cell, _) in instances.items() if not PAD_RING.match(name)})
-        design = Design(instances, ports, cells)
+        design = Design(instances, cells)
         network = clock_network(design)
         gates = clock_gates(design)
         windows = [split_window(label, folder, design, cells, network, gates)
