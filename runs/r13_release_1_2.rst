@@ -394,3 +394,33 @@ of sign-off run clean8 (workload window) and of the idle run of its own
 power check, with the run's final netlist, unchanged. Its parts add up to
 the command's figures (108.718 mW in all, 54.388 mW in standard cells; idle
 8.220 and 4.004 mW). ``doc/power.rst`` reads it for release 1.3.
+
+Checks run on this layout after the release
+-------------------------------------------
+
+Run own_power1 is ``make own-power POWER_WORKLOAD=<clean8's folder>`` on the
+working copy's build of the same final DEF (SHA-256 1a824a887372a0e3), with
+the scripts and ``signoff/pending`` of commit 2559472 and a new idle power
+run. Excerpt of its log, each pending reason cut to its key::
+
+   power: workload from the sign-off run in /var/cache/bwp/rel13_build/signoff/bwp_chip
+   power: sign-off power run of the idle gap, log in build/own_checks/power_idle.log
+   power: signoff/bwp_chip_idle.toml equals signoff/bwp_chip.toml but for [power]: {'workload': 'test=labels', 'from_ns': 'idle_start_ns', 'to_ns': 'idle_end_ns'}
+   power: workload: 108.718 mW in all, macros 49.734, pads 4.596, standard cells 54.388 mW over 168790 ns
+   power: idle: 8.220 mW in all, macros 0.004, pads 4.213, standard cells 4.004 mW over 30010 ns
+   power: OPEN cell_power_mw: workload standard-cell power 54.388 mW, at most 45.6 mW; pending
+   power: OPEN power_mw: workload power 108.718 mW, at most 100 mW; pending
+   power: pass macro_power_mw: workload memory power 49.734 mW, at most 49.735 mW
+   power: pass pad_power_mw: workload pad power 4.596 mW, at most 4.596 mW
+   power: OPEN idle_cell_power_mw: idle standard-cell power 4.004 mW, at most 4 mW; pending
+   power: pass idle_share_pct: idle standard-cell power over the workload's 7.362 %, at most 15 %
+   power: passed with open items (pending): cell_power_mw, power_mw, idle_cell_power_mw
+
+Run mut7 is the sign-off command's mutant run again (``signoff run
+signoff/bwp_chip.toml --only mutants``, 1.6d), on the RTL of this release.
+Excerpt::
+
+   OPEN  mutants      1 of 2 items passed, 331 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Its six survivors are those of runs mut4 to mut6 and of clean8.
