@@ -88,6 +88,43 @@ equiv: $(EQUIV_NETLIST) | $(EQUIV_HINTS_DIR)/bwp_chip.v
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict' run.log; exit $$status
 
+# Equivalence of one unit's RTL with its RTL at an earlier commit
+# The reference is written from the earlier commit's sources, the candidate
+# is today's unit synthesized with the chip's clock gating, and the job
+# counts the inferred gates as enables. The unit is built at the period of
+# the design's first clock.
+UNIT ?= ccl_unit
+UNIT_REF ?= 72da0dd
+UNIT_CLOCKS ?= clk
+UNIT_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+UNIT_EQUIV_DIR := build/unit_equiv/$(UNIT)
+
+.PHONY: unit-equiv
+unit-equiv:
+	@rm -rf $(UNIT_EQUIV_DIR)
+	@mkdir -p $(UNIT_EQUIV_DIR)/in $(UNIT_EQUIV_DIR)/ref_rtl
+	@echo "equivalence: $(UNIT) against its RTL at $(UNIT_REF), log in $(UNIT_EQUIV_DIR)/run.log"
+	git show $(UNIT_REF):design.json > $(UNIT_EQUIV_DIR)/ref_rtl/design.json
+	@for file in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	        $(UNIT_EQUIV_DIR)/ref_rtl/design.json); do \
+	    mkdir -p $(UNIT_EQUIV_DIR)/ref_rtl/$$(dirname $$file); \
+	    git show $(UNIT_REF):$$file > $(UNIT_EQUIV_DIR)/ref_rtl/$$file || exit 1; \
+	    echo $(UNIT_EQUIV_DIR)/ref_rtl/$$file >> $(UNIT_EQUIV_DIR)/ref_rtl/files.txt; \
+	done
+	@echo "synthesis: $(UNIT) with clock gating, log in $(UNIT_EQUIV_DIR)/synth.log"
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/unit_synth.tcl $(UNIT_EQUIV_DIR)/synth $(UNIT) $(UNIT_PERIOD) \
+	    $(RTL_FILES) > $(UNIT_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/synth.log; exit 1; }
+	@grep -E 'SEQ-011' $(UNIT_EQUIV_DIR)/synth.log
+	$(SYNTH_TOOL) ref --top $(UNIT) --names slang $(foreach lib,$(CELL_LIBS),--lib $(lib)) --threads $(TOOL_THREADS) \
+	    -o $(UNIT_EQUIV_DIR)/in/ref.v --findings $(UNIT_EQUIV_DIR)/in/ref.found $$(cat $(UNIT_EQUIV_DIR)/ref_rtl/files.txt) \
+	    > $(UNIT_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(UNIT_EQUIV_DIR)/ref.log; exit 1; }
+	cp $(UNIT_EQUIV_DIR)/synth/$(UNIT).v $(UNIT_EQUIV_DIR)/in/net.v
+	cp -r $(UNIT_EQUIV_DIR)/synth/hints $(UNIT_EQUIV_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@TOP@|$(UNIT)|" -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(UNIT_CLOCKS))|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" tools/eqcheck/unit_job.yaml > $(UNIT_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(UNIT_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|Found difference|diagnosis' run.log; exit $$status
+
 # Alarm latency from the FIFO read, a core-level bench of the project's own
 # The kit models' timing checks are off: the bench runs on ideal clocks.
 SIM_MODELS := $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/verilog/$(master).v) \
