@@ -172,6 +172,7 @@ module ccl_unit #(
     logic [5:0]            ram_address;
     logic [63:0]           ram_write_data;
     logic [63:0]           ram_read_data;
+    logic                  read_issued;
     logic [63:0]           read_q;
 
     // Lowest set bit of a label set, in two levels of eight
@@ -728,11 +729,17 @@ module ccl_unit #(
     );
 
     // Capture the read data at the macro
+    // Load only in the cycle after a read. The macro holds its output from
+    // one read to the next, writes included, so read_q keeps the same value.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            read_issued <= 1'b0;
             read_q <= '0;
         end else begin
-            read_q <= ram_read_data;
+            read_issued <= ram_enable && !ram_write;
+            if (read_issued) begin
+                read_q <= ram_read_data;
+            end
         end
     end
 
