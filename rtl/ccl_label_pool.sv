@@ -12,6 +12,8 @@ module ccl_label_pool (
 );
 
     logic [63:0] free;
+    logic [63:0] taken;
+    logic [63:0] given;
     logic [63:0] offer_mask;
     logic [63:0] search;
     logic [7:0]  group_any;
@@ -43,22 +45,25 @@ module ccl_label_pool (
         end
     end
 
+    // Take the offered label and return the given one
+    // The flags load as a whole so that synthesis gates them on one enable.
+    assign taken = take ? (64'd1 << offer_label) : 64'd0;
+    assign given = give_valid ? (64'd1 << give_label) : 64'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free <= '1;
+        end else if (take || give_valid) begin
+            free <= (free | given) & ~taken;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             free_count <= 7'd64;
             offer_label <= 6'd0;
             offer_valid <= 1'b1;
         end else begin
-            // Take the offered label and return the given one
-            for (int label = 0; label < 64; label++) begin
-                if (take && offer_label == 6'(label)) begin
-                    free[label] <= 1'b0;
-                end else if (give_valid && give_label == 6'(label)) begin
-                    free[label] <= 1'b1;
-                end
-            end
-
             if (take && !give_valid) begin
                 free_count <= free_count - 7'd1;
             end else if (give_valid && !take) begin

@@ -123,6 +123,10 @@ module ccl_unit #(
     logic [63:0] label_written;
     logic        give_valid;
     logic [5:0]  give_label;
+    logic [63:0] given;
+    logic        pending_clear;
+    logic [63:0] pending_cleared;
+    logic [63:0] written;
 
     // Closed records, grouped by closing line
     logic [63:0] closed;
@@ -132,6 +136,7 @@ module ccl_unit #(
     logic [1:0]  slot_head;
     logic [1:0]  slot_tail;
     logic [1:0]  closing_slot;
+    logic        close_line;
     logic [63:0] head_members;
     logic [5:0]  head_label;
     logic        head_valid_q;
@@ -430,6 +435,9 @@ module ccl_unit #(
     end
 
     // Track the labels present in each line
+    // The flag vectors of the labels load as a whole, with their per-label
+    // changes as masks in the data, so that synthesis gates each vector on
+    // one enable. An enable for each label would be too small to gate.
     assign closing = prev_present & ~cur_present;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -439,26 +447,33 @@ module ccl_unit #(
         end else if (line_swap) begin
             prev_present <= cur_present;
             cur_present <= '0;
-        end else begin
+        end else if (run_created) begin
             prev_present <= prev_present & ~merged_away;
-            cur_present <= (cur_present & ~merged_away) | (run_created ? (64'd1 << new_label) : 64'd0);
+            cur_present <= (cur_present & ~merged_away) | (64'd1 << new_label);
         end
     end
 
     // Record each merged-away label and its survivor
+    assign pending_clear = give_valid && !read_done;
+    assign pending_cleared = pending_clear ? given : 64'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             merge_pending <= '0;
+        end else if (any_overlap || pending_clear) begin
+            merge_pending <= merged_away | (merge_pending & ~pending_cleared);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int label = 0; label < 64; label++) begin
                 merge_into[label] <= '0;
             end
         end else begin
             for (int label = 0; label < 64; label++) begin
                 if (merged_away[label]) begin
-                    merge_pending[label] <= 1'b1;
                     merge_into[label] <= survivor;
-                end else if (give_valid && !read_done && give_label == 6'(label)) begin
-                    merge_pending[label] <= 1'b0;
                 end
             end
         end
@@ -515,13 +530,35 @@ module ccl_unit #(
     end
 
     assign head_label = lowest_label(head_members);
+    assign close_line = line_swap && (|closing);
 
+    // Mark the closed labels and their slots
+    // The slots are chosen by mask too, because a choice written per label
+    // becomes an enable of that label.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             closed <= '0;
+        end else if (close_line || read_done) begin
+            closed <= (closed | (close_line ? closing : 64'd0))
+                    & ~(read_done ? (64'd1 << take_label) : 64'd0);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int label = 0; label < 64; label++) begin
                 closed_slot[label] <= '0;
             end
+        end else if (close_line) begin
+            for (int label = 0; label < 64; label++) begin
+                closed_slot[label] <= (closed_slot[label] & ~{2{closing[label]}})
+                                    | (closing_slot & {2{closing[label]}});
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int slot = 0; slot < SLOTS; slot++) begin
                 slot_valid[slot] <= 1'b0;
                 slot_line[slot] <= '0;
@@ -529,21 +566,12 @@ module ccl_unit #(
             slot_head <= '0;
             slot_tail <= '0;
         end else begin
-            if (line_swap && |closing) begin
-                for (int label = 0; label < 64; label++) begin
-                    if (closing[label]) begin
-                        closed[label] <= 1'b1;
-                        closed_slot[label] <= closing_slot;
-                    end
-                end
+            if (close_line) begin
                 if (!slot_valid[slot_tail]) begin
                     slot_valid[slot_tail] <= 1'b1;
                     slot_line[slot_tail] <= prev_line;
                     slot_tail <= slot_tail + 2'd1;
                 end
-            end
-            if (read_done) begin
-                closed[take_label] <= 1'b0;
             end
             if (slot_valid[slot_head] && !(|head_members)) begin
                 slot_valid[slot_head] <= 1'b0;
@@ -621,6 +649,7 @@ module ccl_unit #(
     // Return a label once its record is sent or combined
     assign give_valid = read_done || (write_done && op_combine) || drop_combine;
     assign give_label = read_done ? take_label : (write_done ? op_merged : combine_label);
+    assign given = give_valid ? (64'd1 << give_label) : 64'd0;
 
     // Step the engine
     // A flush reads and rewrites the label's record, or writes a new one.
@@ -676,17 +705,13 @@ module ccl_unit #(
     end
 
     // Mark labels whose record holds data
+    assign written = write_done ? (64'd1 << op_label) : 64'd0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             label_written <= '0;
-        end else begin
-            for (int label = 0; label < 64; label++) begin
-                if (write_done && op_label == 6'(label)) begin
-                    label_written[label] <= 1'b1;
-                end else if (give_valid && give_label == 6'(label)) begin
-                    label_written[label] <= 1'b0;
-                end
-            end
+        end else if (write_done || give_valid) begin
+            label_written <= written | (label_written & ~given);
         end
     end
 
