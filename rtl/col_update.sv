@@ -38,6 +38,7 @@ module col_update (
     logic [63:0] hist_write_data [4];
     logic [63:0] hist_read_data  [4];
     logic [63:0] hist_captured   [4];
+    logic [3:0]  hist_was_read;
 
     logic        colrec_read;
     logic        colrec_write;
@@ -299,19 +300,41 @@ module col_update (
         .write_data    (colrec_write_data[3])
     );
 
-    // Capture every read port
-    // These flops load every cycle with nothing in front of them. The macros
-    // hold their output until the next read, so each flop holds a read's data
-    // in the second cycle after the read.
+    // Capture the read ports
+    // A history capture loads only in the cycle after a read of its macro.
+    // The macro holds its output until its next read, and a write leaves the
+    // output as it is, so from the first read after reset on the capture
+    // holds what it would hold if it loaded every cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_was_read <= 4'd0;
+        end else begin
+            hist_was_read <= hist_enable & ~hist_write;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int macro = 0; macro < 4; macro++) begin
                 hist_captured[macro] <= 64'd0;
+            end
+        end else begin
+            for (int macro = 0; macro < 4; macro++) begin
+                if (hist_was_read[macro]) begin
+                    hist_captured[macro] <= hist_read_data[macro];
+                end
+            end
+        end
+    end
+
+    // Capture the column records every cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int macro = 0; macro < 4; macro++) begin
                 colrec_captured[macro] <= 32'd0;
             end
         end else begin
             for (int macro = 0; macro < 4; macro++) begin
-                hist_captured[macro] <= hist_read_data[macro];
                 colrec_captured[macro] <= colrec_read_data[macro];
             end
         end
