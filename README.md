@@ -154,6 +154,7 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make check` | The landing checks, as CI runs them: model and script unit tests, the cases against their generator, sign-off lock, design, bench, coverage and mutants, the alarm latency bench, the flow through placement with its checks, equivalence of the placed netlist and the early sign-off run |
+| `make memory-reads-test` | The memory read bench on every case: each use of a history, column-record or labeler read checked against the last read of its macro, with the checked uses per group |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, macros, scan flops, grid and placement into `build/flow/` |
 | `make check-plan` | The placed design against the floorplan and scan plan |
