@@ -155,3 +155,21 @@ four-state-sim:
 	@echo "simulation: four-state run of $(FOUR_STATE_DIR)/files.f on $(SIM_TOOL), log in $(FOUR_STATE_DIR)/sim.log"
 	$(SIM_TOOL) sim -nospecify -f $(FOUR_STATE_DIR)/files.f --top reset_outputs_tb > $(FOUR_STATE_DIR)/sim.log 2>&1 \
 	    || { tail -20 $(FOUR_STATE_DIR)/sim.log; exit 1; }
+
+# Reads of the macros whose captures hold between reads, a core-level bench
+# of the project's own, on every case in one run
+MEMORY_DIR ?= build/memory_reads
+MEMORY_BENCH ?= tb/memory_reads_tb.sv
+MEMORY_CASES ?= $(notdir $(patsubst %/,%,$(wildcard $(ALARM_CASES)/*/)))
+
+.PHONY: memory-reads-test
+memory-reads-test:
+	@mkdir -p $(MEMORY_DIR)
+	@echo "simulation: memory_reads_tb on $(SIM_TOOL), cases $(MEMORY_CASES), log in $(MEMORY_DIR)/sim.log"
+	@start=$$SECONDS; \
+	$(SIM_TOOL) sim -nospecify $(foreach model,$(SIM_MODELS),-v $(model)) $(RTL_FILES) $(MEMORY_BENCH) \
+	    --top memory_reads_tb +period_ns=8.51 +cases=$(ALARM_CASES) +names=$(subst $(space),$(comma),$(strip $(MEMORY_CASES))) \
+	    > $(MEMORY_DIR)/sim.log 2>&1 || { tail -20 $(MEMORY_DIR)/sim.log; exit 1; }; \
+	echo "simulation: memory_reads_tb took $$((SECONDS - start)) s"
+	@grep -E '^reads: (group|unchecked|[0-9]+ cases)|^ERROR|^BENCH' $(MEMORY_DIR)/sim.log
+	@! grep -q '^BENCH FAIL' $(MEMORY_DIR)/sim.log && grep -q '^BENCH PASS' $(MEMORY_DIR)/sim.log
