@@ -5,6 +5,7 @@ module async_fifo (
     input  logic        wr_rst_n,
     input  logic        wr_valid,
     input  logic [25:0] wr_data,
+    input  logic        test_enable,
     output logic        overflow,
     input  logic        rd_clk,
     input  logic        rd_rst_n,
@@ -69,14 +70,26 @@ module async_fifo (
         end
     end
 
-    // Store the word
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-        if (!wr_rst_n) begin
-            for (int i = 0; i < 16; i++) begin
+    // Store the word, each entry behind a gate on its write
+    // Synthesis puts no gate behind the pixel clock mux, so the gates are
+    // written here. The test enable opens them in scan shift, as it opens
+    // the unit gates.
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk         (wr_clk),
+            .enable      (write && wr_binary[3:0] == 4'(i)),
+            .test_enable (test_enable),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
                 memory[i] <= '0;
+            end else begin
+                memory[i] <= wr_data;
             end
-        end else if (write) begin
-            memory[wr_binary[3:0]] <= wr_data;
         end
     end
 

@@ -33,6 +33,7 @@ module bwp_core #(
     logic         fmt_clk;
     logic         core_rst_n;
     logic         pix_rst_n;
+    logic         test_enable;
     logic         enable_cal;
     logic         enable_log;
     logic         enable_col;
@@ -180,7 +181,8 @@ module bwp_core #(
         .ccl_clk    (ccl_clk),
         .fmt_clk    (fmt_clk),
         .core_rst_n (core_rst_n),
-        .pix_rst_n  (pix_rst_n)
+        .pix_rst_n  (pix_rst_n),
+        .test_enable (test_enable)
     );
 
     fe_capture u_fe_capture (
@@ -211,6 +213,7 @@ module bwp_core #(
         .wr_rst_n     (pix_rst_n),
         .wr_valid     (wr_valid),
         .wr_data      (wr_data),
+        .test_enable  (test_enable),
         .overflow     (fifo_overflow),
         .rd_clk       (free_clk),
         .rd_rst_n     (core_rst_n),

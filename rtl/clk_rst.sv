@@ -21,12 +21,12 @@ module clk_rst (
     output logic ccl_clk,
     output logic fmt_clk,
     output logic core_rst_n,
-    output logic pix_rst_n
+    output logic pix_rst_n,
+    output logic test_enable
 );
 
     logic core_release;
     logic pixel_release;
-    logic test_enable;
     logic cal_enable;
     logic log_enable;
     logic col_enable;
