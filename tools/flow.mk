@@ -125,6 +125,36 @@ unit-equiv:
 	cd "$$(realpath $(UNIT_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict|Found difference|diagnosis' run.log; exit $$status
 
+# Equivalence of the FIFO with its release 1.2 RTL
+# The checker takes no word-level candidate, so the unit is synthesized
+# first, and synthesis proves that netlist against the RTL. The job counts
+# the entry gates as enables of the 1.2 load conditions, and holds the test
+# enable low, which the 1.2 unit takes as a port that it leaves unread.
+# FIFO_RTL names another FIFO source, to try the job on a faulty one.
+FIFO_BASE ?= 72da0dd
+FIFO_RTL ?= rtl/async_fifo.sv
+FIFO_EQUIV_DIR := build/equiv_fifo
+STDCELL_LIB := $(firstword $(SLOW_LIBS))
+
+.PHONY: equiv-fifo
+equiv-fifo:
+	@rm -rf $(FIFO_EQUIV_DIR)
+	@mkdir -p $(FIFO_EQUIV_DIR)/in $(FIFO_EQUIV_DIR)/base
+	@echo "equivalence: $(FIFO_RTL) against the FIFO of $(FIFO_BASE), log in $(FIFO_EQUIV_DIR)/run.log"
+	git show $(FIFO_BASE):rtl/async_fifo.sv > $(FIFO_EQUIV_DIR)/base/async_fifo.sv
+	git show $(FIFO_BASE):rtl/sync_ff.sv > $(FIFO_EQUIV_DIR)/base/sync_ff.sv
+	$(SYNTH_TOOL) ref --top fifo_base --names slang --lib $(STDCELL_LIB) --threads $(TOOL_THREADS) \
+	    -o $(FIFO_EQUIV_DIR)/in/ref.v --findings $(FIFO_EQUIV_DIR)/in/ref.found \
+	    $(FIFO_EQUIV_DIR)/base/sync_ff.sv $(FIFO_EQUIV_DIR)/base/async_fifo.sv tools/eqcheck/fifo_base.sv \
+	    > $(FIFO_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(FIFO_EQUIV_DIR)/ref.log; exit 1; }
+	$(SYNTH_TOOL) tools/eqcheck/fifo_unit.tcl $(FIFO_EQUIV_DIR)/in rtl/sync_ff.sv rtl/clock_gate.sv $(FIFO_RTL) \
+	    > $(FIFO_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(FIFO_EQUIV_DIR)/synth.log; exit 1; }
+	@grep -E 'PROOF-001' $(FIFO_EQUIV_DIR)/synth.log
+	sed -e "s|@LIBERTY@|$(STDCELL_LIB)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    tools/eqcheck/fifo_unit.yaml > $(FIFO_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(FIFO_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict' run.log; exit $$status
+
 # Alarm latency from the FIFO read, a core-level bench of the project's own
 # The kit models' timing checks are off: the bench runs on ideal clocks.
 SIM_MODELS := $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/verilog/$(master).v) \
