@@ -392,6 +392,7 @@ module bwp_core #(
         .clk             (fmt_clk),
         .free_clk        (free_clk),
         .rst_n           (core_rst_n),
+        .test_enable     (test_enable),
         .in_valid        (wz_valid),
         .in_cfg          (wz_cfg),
         .in_last         (wz_last),

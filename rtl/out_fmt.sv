@@ -4,6 +4,7 @@ module out_fmt (
     input  logic        clk,
     input  logic        free_clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        in_valid,
     input  logic        in_cfg,
     input  logic        in_last,
@@ -154,12 +155,35 @@ module out_fmt (
     logic        thin_seen;
     logic [4:0]  stretch;
 
+    // Clock of the zone tables, the divider data and the queue
+    logic        store_enable;
+    logic        store_clk;
+
     // Classify the input beat
     assign pair_in     = in_valid && !in_cfg;
     assign start_write = in_valid && in_cfg && (in_op == 2'd2) && (in_word == 2'd0) && (in_addr[8:5] == 4'b0001);
 
+    // Gate the zone tables, the divider data and the queue
+    // The enable is the OR of the load conditions of the registers on
+    // store_clk. Its terms come from registers on clk only, since a register
+    // behind this gate could never reopen it. Each divider valid loads the
+    // next stage's data, and the last one loads zone_mean.
+    assign store_enable = start_write
+                       || (pair_in && between_blocks)
+                       || emit
+                       || divider_busy
+                       || (capture_pending && (zone_state == ZONE_FILL))
+                       || queue_push;
+
+    clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (store_enable),
+        .test_enable (test_enable),
+        .gated_clk   (store_clk)
+    );
+
     // Write the zone bounds
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int z = 0; z < ZONES; z++) begin
                 zone_start[z] <= 9'(16 * z);
@@ -183,7 +207,7 @@ module out_fmt (
     end
 
     // Take the bounds in use with the first pair of a block
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int z = 0; z < ZONES; z++) begin
                 zone_start_active[z] <= 9'(16 * z);
@@ -320,19 +344,23 @@ module out_fmt (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            divider_valid[0]     <= 1'b0;
+            divider_valid[0] <= 1'b0;
+        end else begin
+            divider_valid[0] <= emit;
+        end
+    end
+
+    always_ff @(posedge store_clk or negedge rst_n) begin
+        if (!rst_n) begin
             divider_zone[0]      <= '0;
             divider_pairs[0]     <= '0;
             divider_remainder[0] <= '0;
             divider_bits[0]      <= '0;
-        end else begin
-            divider_valid[0] <= emit;
-            if (emit) begin
-                divider_zone[0]      <= sum_zone;
-                divider_pairs[0]     <= sum_pairs;
-                divider_remainder[0] <= sum_total[28:20];
-                divider_bits[0]      <= sum_total[19:4];
-            end
+        end else if (emit) begin
+            divider_zone[0]      <= sum_zone;
+            divider_pairs[0]     <= sum_pairs;
+            divider_remainder[0] <= sum_total[28:20];
+            divider_bits[0]      <= sum_total[19:4];
         end
     end
 
@@ -365,7 +393,18 @@ module out_fmt (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int stage = 1; stage < DIVIDER_STAGES; stage++) begin
-                divider_valid[stage]     <= 1'b0;
+                divider_valid[stage] <= 1'b0;
+            end
+        end else begin
+            for (int stage = 1; stage < DIVIDER_STAGES; stage++) begin
+                divider_valid[stage] <= divider_valid[stage-1];
+            end
+        end
+    end
+
+    always_ff @(posedge store_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int stage = 1; stage < DIVIDER_STAGES; stage++) begin
                 divider_zone[stage]      <= '0;
                 divider_pairs[stage]     <= '0;
                 divider_remainder[stage] <= '0;
@@ -373,7 +412,6 @@ module out_fmt (
             end
         end else begin
             for (int stage = 1; stage < DIVIDER_STAGES; stage++) begin
-                divider_valid[stage] <= divider_valid[stage-1];
                 if (divider_valid[stage-1]) begin
                     divider_zone[stage]      <= divider_zone[stage-1];
                     divider_pairs[stage]     <= divider_pairs[stage-1];
@@ -392,7 +430,7 @@ module out_fmt (
     end
 
     // Store each zone mean
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int z = 0; z < ZONES; z++) begin
                 zone_mean[z] <= '0;
@@ -427,7 +465,7 @@ module out_fmt (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int z = 0; z < ZONES; z++) begin
                 zone_poor[z] <= '0;
@@ -488,7 +526,7 @@ module out_fmt (
     // Queue readbacks with their values
     assign queue_push = rb_valid && (queue_count != 4'(QUEUE_DEPTH));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
                 queue_addr[entry]  <= '0;
