@@ -203,3 +203,34 @@ memory-reads-test:
 	echo "simulation: memory_reads_tb took $$((SECONDS - start)) s"
 	@grep -E '^reads: (group|unchecked|[0-9]+ cases)|^ERROR|^BENCH' $(MEMORY_DIR)/sim.log
 	@! grep -q '^BENCH FAIL' $(MEMORY_DIR)/sim.log && grep -q '^BENCH PASS' $(MEMORY_DIR)/sim.log
+
+# Equivalence of the output formatter with its release 1.2 RTL
+# The candidate is the unit synthesized with the chip's clock gating, so
+# that the written gate of the zone tables, divider data and queue has the
+# inferred gates behind it. The job pairs the registers one to one, counts
+# both kinds of gate as enables and holds the test enable low, which the
+# 1.2 unit takes as a port that it leaves unread. OUT_RTL names another
+# formatter source, to try the job on a faulty one.
+OUT_BASE ?= 72da0dd
+OUT_RTL ?= rtl/out_fmt.sv
+OUT_EQUIV_DIR := build/equiv_out
+
+.PHONY: equiv-out
+equiv-out:
+	@rm -rf $(OUT_EQUIV_DIR)
+	@mkdir -p $(OUT_EQUIV_DIR)/in $(OUT_EQUIV_DIR)/base
+	@echo "equivalence: $(OUT_RTL) against the formatter of $(OUT_BASE), log in $(OUT_EQUIV_DIR)/run.log"
+	git show $(OUT_BASE):rtl/out_fmt.sv > $(OUT_EQUIV_DIR)/base/out_fmt.sv
+	$(SYNTH_TOOL) ref --top out_base --names slang --lib $(STDCELL_LIB) --threads $(TOOL_THREADS) \
+	    -o $(OUT_EQUIV_DIR)/in/ref.v --findings $(OUT_EQUIV_DIR)/in/ref.found \
+	    $(OUT_EQUIV_DIR)/base/out_fmt.sv tools/eqcheck/out_base.sv \
+	    > $(OUT_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(OUT_EQUIV_DIR)/ref.log; exit 1; }
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/unit_synth.tcl $(OUT_EQUIV_DIR)/synth out_fmt $(UNIT_PERIOD) \
+	    rtl/clock_gate.sv $(OUT_RTL) > $(OUT_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(OUT_EQUIV_DIR)/synth.log; exit 1; }
+	@grep -E 'SEQ-011' $(OUT_EQUIV_DIR)/synth.log
+	cp $(OUT_EQUIV_DIR)/synth/out_fmt.v $(OUT_EQUIV_DIR)/in/net.v
+	cp -r $(OUT_EQUIV_DIR)/synth/hints $(OUT_EQUIV_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$(STDCELL_LIB)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	    tools/eqcheck/out_unit.yaml > $(OUT_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(OUT_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict|Found difference|diagnosis' run.log; exit $$status
