@@ -150,6 +150,8 @@ proc distance {a b} {
 # Spot for a repeater on the route, off the macros
 # Cells cannot stand on a macro, so the spot moves back toward the load in
 # steps until it is clear, or forward past the macro if that reaches the load.
+# A route that lies over a macro all the way gets its repeater at the driver,
+# with the whole edge below it.
 proc repeater_spot {from to distance} {
     global reset_tree_step
     set length [distance $from $to]
@@ -192,8 +194,10 @@ proc add_repeater {name spot pins} {
 # Walking it from the far ends, a repeater goes on an edge where the wire
 # below would pass the reach, and at a branch point where the branches
 # together pass it. Returns the pins and wire that the parent still drives.
+# A repeater that drives more than the reach, past a macro, is noted in
+# long_edges with the planned wire below it.
 proc repeat_node {name node} {
-    global tree_nodes tree_children reset_tree_reach
+    global tree_nodes tree_children reset_tree_reach long_edges
     lassign [dict get $tree_nodes $node] point pin
     set pins [expr {$pin eq "" ? {} : [list $pin]}]
     set branches {}
@@ -207,6 +211,9 @@ proc repeat_node {name node} {
                 break
             }
             set child_pins [list [add_repeater $name $spot $child_pins]]
+            if {$wire + $moved > $reset_tree_reach} {
+                lappend long_edges [list [expr {$wire + $moved}] [[[lindex $child_pins 0] getInst] getName]]
+            }
             set wire 0
             set here $spot
             set edge [distance $point $here]
@@ -334,14 +341,32 @@ proc build_reset_tree {name mux_name} {
         set fanouts [linsert $fanouts 0 [expr {$low == $high ? $high : "$low-$high"}]]
     }
 
+    # Legalize the levels before planning their routes
+    # A buffer at the centre of its loads can stand over a macro. In run r13
+    # the routes from two such points lay over u_colrec_ram3 all the way, so
+    # core_reset_repeater_65 went to the driver with 539 um of wire below it.
+    detailed_placement
+
     # Repeat the long nets, top level first
-    global repeaters
+    global repeaters long_edges reset_tree_max_wire_um dbu
     set repeaters {}
+    set long_edges {}
     foreach buffer [lreverse $tree_buffers] {
         repeat_net $name [[$buffer findITerm X] getNet]
     }
-    set summary [format "Reset tree %s: %d sinks, %d buffers (%d removed), %d levels, buffers by level from the mux %s, loads %s, %d repeaters" \
-        $name $sink_count [llength $tree_buffers] $removed [expr {$level - 1}] [join $counts /] [join $fanouts /] [llength $repeaters]]
+    set longest [lindex [lsort -real -decreasing -index 0 $long_edges] 0]
+    set summary [format "Reset tree %s: %d sinks, %d buffers (%d removed), %d levels, buffers by level from the mux %s, loads %s, %d repeaters, %d of them past a macro over the reach" \
+        $name $sink_count [llength $tree_buffers] $removed [expr {$level - 1}] [join $counts /] [join $fanouts /] [llength $repeaters] [llength $long_edges]]
+    if {$longest ne ""} {
+        lassign $longest wire repeater
+        append summary [format ", the longest %s with %.0f um" $repeater [expr {$wire / double($dbu)}]]
+
+        # Stop on a planned wire that the router's bound cannot hold
+        if {$wire > $reset_tree_max_wire_um * $dbu} {
+            error [format "the %s reset tree plans %.0f um of wire below %s, more than the route bound of %.0f um" \
+                $name [expr {$wire / double($dbu)}] $repeater $reset_tree_max_wire_um]
+        }
+    }
     return [list $root_net [concat $tree_buffers $repeaters] $summary]
 }
 
@@ -392,13 +417,20 @@ estimate_parasitics -placement
 
 # Keep the trees' nets from later repair
 # Freed after the placement's repair, the nets were chained again by the
-# later stages (35 buffers deep). Repair may still size the buffers. Kept
-# buffers turned the clock tree builder to inverters.
+# later stages (35 buffers deep). Repair may still size the tree's levels.
+# Keeping every buffer turned the clock tree builder to inverters (run r06),
+# so only the repeaters are kept. Placement's repair had sized 128 of 145
+# repeaters below the repeater cell in run r13.
 foreach buffer $reset_buffers {
     lappend reset_nets [[$buffer findITerm X] getNet]
 }
 foreach net $reset_nets {
     $net setDoNotTouch 1
+}
+foreach buffer $reset_buffers {
+    if {[string match *_reset_repeater_* [$buffer getName]]} {
+        set_dont_touch [$buffer getName]
+    }
 }
 
 # Report the trees on placement estimates
