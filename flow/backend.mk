@@ -87,7 +87,9 @@ timing-fill: $(call stage_reports,final_fill)
 
 # Reset trees of a routed layout in func, one corner a session
 # The report fails on a tree deeper than the limit, a buffer that repair
-# added to it, a net over the fanout limit or negative recovery or removal.
+# added to it, a net over the fanout limit, an upper net routed past the
+# length bound, a repeater below the repeater cell or negative recovery or
+# removal.
 define reset_report
 $(R)/reports/reset_$(1)_$(2)_func.rpt: $(R)/$(1).odb $(R)/reports/$(1).spef flow/reset_report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC)
 	@mkdir -p $(R)/reports $(R)/logs
@@ -95,7 +97,7 @@ $(R)/reports/reset_$(1)_$(2)_func.rpt: $(R)/$(1).odb $(R)/reports/$(1).spef flow
 	@FLOW_REPORT_STAGE=$(1) FLOW_REPORT_CORNER=$(2) FLOW_REPORT_MODE=func \
 	    $(PNR) -exit flow/reset_report.tcl > $(R)/logs/reset_$(1)_$(2)_func.log 2>&1 \
 	    || { tail -20 $(R)/logs/reset_$(1)_$(2)_func.log; exit 1; }
-	@grep -E 'tree from|release edge|slack .* at|^reset trees' $$@
+	@grep -E 'tree from|release edge|longest upper net|slack .* at|^reset trees' $$@
 endef
 $(foreach stage,final,$(foreach corner,$(REPORT_CORNERS),$(eval $(call reset_report,$(stage),$(corner)))))
 

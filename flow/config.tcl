@@ -237,6 +237,7 @@ set reset_tree_max_stages 20
 # none (trial t5).
 set reset_tree_reach_um 300.0
 set reset_tree_max_wire_um [expr {1.5 * $reset_tree_reach_um}]
+set reset_tree_upper_nets {_reset_net_(repeater_\d+|[3-9]_\d+)$}
 set reset_tree_repeater_cell sg13g2_buf_8
 set reset_routing_hook tools/reset_routing.tcl
 

@@ -60,6 +60,7 @@ proc keep {variable value where compare} {
 
 say "Reset trees of $stage at the $corner corner, mode $mode"
 set failures {}
+set repeater_floor [lsearch -exact $reset_tree_cells $reset_tree_repeater_cell]
 foreach {tree mux_name} $reset_trees {
     set mux [$block findInst $mux_name]
     if {$mux eq "NULL"} {
@@ -131,6 +132,49 @@ foreach {tree mux_name} $reset_trees {
     if {[tcl::mathfunc::max {*}$most] > $reset_tree_fanout} {
         lappend failures "a net of the $tree tree drives more than $reset_tree_fanout loads"
     }
+
+    # Check the repeaters' cells and the upper nets' wire
+    # The router's length bound gives way where it cannot be held, and repair
+    # may size a repeater down, so both are read off the layout.
+    set weak {}
+    set long {}
+    set longest {0.0 -}
+    set measured 0
+    foreach level [array names buffers] {
+        foreach inst $buffers($level) {
+            set cell [[$inst getMaster] getName]
+            if {[string match ${tree}_reset_repeater_* [$inst getName]]
+                    && [lsearch -exact $reset_tree_cells $cell] < $repeater_floor} {
+                lappend weak "[$inst getName] ($cell)"
+            }
+            set net [[$inst findITerm X] getNet]
+            if {![regexp $reset_tree_upper_nets [$net getName]]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire eq "NULL"} {
+                lappend failures "the $tree tree's net [$net getName] has no routed wire"
+                continue
+            }
+            set length [expr {[$wire getLength] / double([$block getDbUnitsPerMicron])}]
+            incr measured
+            keep longest $length [$net getName] max
+            if {$length > $reset_tree_max_wire_um} {
+                lappend long [format "%s (%.0f um)" [$net getName] $length]
+            }
+        }
+    }
+    say [format "  longest upper net %.0f um at %s, bound %.0f um; repeaters below %s: %d" \
+        {*}$longest $reset_tree_max_wire_um $reset_tree_repeater_cell [llength $weak]]
+    if {$measured == 0} {
+        lappend failures "the $tree tree has no upper net to measure"
+    }
+    if {[llength $long]} {
+        lappend failures "the $tree tree has [llength $long] upper nets over [format %.0f $reset_tree_max_wire_um] um: [join $long {, }]"
+    }
+    if {[llength $weak]} {
+        lappend failures "the $tree tree has [llength $weak] repeaters below $reset_tree_repeater_cell: [join $weak {, }]"
+    }
 }
 
 # Summarize the asynchronous checks and the rest
@@ -158,5 +202,5 @@ if {[llength $failures]} {
     close $report
     exit 1
 }
-say "reset trees: passed, at most $reset_tree_max_stages buffers deep and $reset_tree_fanout loads a net, no foreign buffer, no negative recovery or removal slack"
+say "reset trees: passed, at most $reset_tree_max_stages buffers deep and $reset_tree_fanout loads a net, no foreign buffer, upper nets within [format %.0f $reset_tree_max_wire_um] um, repeaters of at least $reset_tree_repeater_cell, no negative recovery or removal slack"
 close $report
