@@ -7,7 +7,7 @@
 # routing step sets it again.
 set reset_routing_nets {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {_reset_net_(repeater_\d+|[3-9]_\d+)$} [$net getName]]} {
+    if {[regexp $reset_tree_upper_nets [$net getName]]} {
         lappend reset_routing_nets [$net getName]
     }
 }
