@@ -229,14 +229,16 @@ set reset_tree_max_depth 6
 set reset_tree_max_stages 20
 
 # Repeaters split every tree net so that no driver holds more than the
-# reach of planned route, and the router keeps the upper nets within half
-# as much again. The crosstalk estimate flagged reset nets from 900 um of
+# reach of planned route, and the router keeps the upper nets within the
+# bound below. The crosstalk estimate flagged reset nets from 900 um of
 # wire up in run r11 (trial k9), but in run r13 it still flagged repeated
 # nets of 600 um (trial t1) and of 300 um with weak drivers (trial t4).
 # With a reach of 300 um and repeaters of at least sg13g2_buf_8 it flagged
-# none (trial t5).
-set reset_tree_reach_um 300.0
-set reset_tree_max_wire_um [expr {1.5 * $reset_tree_reach_um}]
+# none (trial t5), and 450 um stays the bound on a routed upper net. The
+# planned reach is 250 um, because near the history memories the router
+# took a planned 300 um net round to 463 um.
+set reset_tree_reach_um 250.0
+set reset_tree_max_wire_um 450.0
 set reset_tree_upper_nets {_reset_net_(repeater_\d+|[3-9]_\d+)$}
 set reset_tree_repeater_cell sg13g2_buf_8
 set reset_routing_hook tools/reset_routing.tcl
