@@ -250,7 +250,8 @@ set reset_routing_hook tools/reset_routing.tcl
 # left out. Each group holds two of each gate and one flop, with their
 # inputs on tie-low cells of at most eight loads each. The flops get a clock
 # tree of their own in the tree stage, because a register without a clock
-# fails the constraint check.
+# fails the constraint check. That tree sits behind a clock gate whose
+# enable is tied low, so that it draws no power until an ECO opens it.
 set spare_grid_limit 250.0
 set spare_reach 200.0
 set spare_reach_margin 10.0
@@ -278,12 +279,14 @@ foreach master $sram_masters {
 }
 set scenes {func_slow func slow func_fast func fast shift_slow shift slow shift_fast shift fast}
 set cts_cluster_size 8
+
 set branch_buffer sg13g2_buf_4
 set out_branch_leaves 3
 set out_branch_pattern {^u_core\.u_out\.(out_clk|out_valid|out_data)}
 set out_branch_flops 18
 set test_clock_reach 400.0
-set spare_clock_gate u_core.u_clk_rst.u_out_gate.u_cell
+set spare_clock_unit_gate u_core.u_clk_rst.u_out_gate.u_cell
+set spare_clock_gate_cell sg13g2_slgcp_1
 set spare_clock_buffer sg13g2_buf_4
 set cts_setup_margin 0.3
 set hold_margin 0.1

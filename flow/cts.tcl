@@ -140,10 +140,31 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -no_gate_clones
 
 # Give the spare flops a tree of their own
 # Spares on the functional tree would each take a balanced branch, or load
-# a leaf with a long wire. Their own small tree hangs on a unit gate, so
-# that it stops with the unit when the chip idles.
-set spare_gate [$block findInst $spare_clock_gate]
-set gated_net [[$spare_gate findITerm GCLK] getNet]
+# a leaf with a long wire. Their own small tree hangs on a clock gate of its
+# own behind a unit gate, with its enables on a tie-low cell, so that the
+# spare tree stays still until an ECO ties the enable high.
+set db [ord::get_db]
+set unit_gate [$block findInst $spare_clock_unit_gate]
+set unit_net [[$unit_gate findITerm GCLK] getNet]
+set spare_gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate_cell] spare_clock_gate]
+set spare_tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_clock_tie]
+set enable_net [odb::dbNet_create $block spare_clock_enable]
+set gated_net [odb::dbNet_create $block spare_clock_gated]
+[$spare_tie findITerm L_LO] connect $enable_net
+[$spare_gate findITerm GATE] connect $enable_net
+[$spare_gate findITerm SCE] connect $enable_net
+[$spare_gate findITerm CLK] connect $unit_net
+[$spare_gate findITerm GCLK] connect $gated_net
+$enable_net setDoNotTouch 1
+set unit_box [$unit_gate getBBox]
+set offset 0
+foreach inst [list $spare_gate $spare_tie] {
+    $inst setLocation [expr {[$unit_box xMax] + $offset}] [$unit_box yMin]
+    $inst setPlacementStatus PLACED
+    incr offset [[$inst getMaster] getWidth]
+}
+global_connect
+
 set spare_pins {}
 foreach inst [$block getInsts] {
     if {[string match spare_*_flop [$inst getName]]} {
@@ -155,7 +176,7 @@ set feed [buffer_between spare_clock [lmap pin $spare_pins {list $spare_gate $pi
 detailed_placement
 clock_tree_synthesis -clk_nets [[[$feed findITerm X] getNet] getName] \
     -sink_clustering_size $cts_cluster_size -no_gate_clones
-puts "Spare tree: [llength $spare_pins] spare flops from [$spare_gate getName]"
+puts "Spare tree: [llength $spare_pins] spare flops from [$spare_gate getName], behind [$unit_gate getName], enable tied low"
 
 # Time from the built tree
 set ::clock_tree_built 1
