@@ -51,7 +51,7 @@ SPARES = "spare groups"
 FILL = "fill, decap and antenna cells"
 PADS = "pads"
 NAMED_ROWS = (
-    (re.compile(r"^(spare_\d+_|spare_clock\d*$|clkbuf_.*_spare_clock\d+$)"), SPARES),
+    (re.compile(r"^(spare_\d+_|spare_clock(\d*|_gate|_tie)$|clkbuf_.*_spare_clock\d+$)"), SPARES),
     (re.compile(r"^(clkbuf_|out_clock_root|out_clock_leaf)"), CLOCK_TREE),
     (re.compile(r"^(core|pixel)_reset_"), RESET_TREES),
     (re.compile(r"^(u_scan_lockup_|scan_enable_split_|u_core\.u_scan_out_gate)"), SCAN),
