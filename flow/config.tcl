@@ -280,6 +280,12 @@ foreach master $sram_masters {
 set scenes {func_slow func slow func_fast func fast shift_slow shift slow shift_fast shift fast}
 set cts_cluster_size 8
 
+# Aim the leaves at 0.15 ns at the slow corner
+# That is about 0.10 ns at typical, against the sign-off limit of 150 ps
+# there. The builder's own aim of about 0.09 ns at slow takes larger leaf
+# buffers, which cost power.
+set cts_leaf_slew 0.15
+
 set branch_buffer sg13g2_buf_4
 set out_branch_leaves 3
 set out_branch_pattern {^u_core\.u_out\.(out_clk|out_valid|out_data)}

@@ -135,8 +135,10 @@ $test_clock_pin disconnect
 
 # Build the trees
 # Copies of the pixel clock mux would each need the test clock again, so
-# the builder makes no copies of gates.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -no_gate_clones
+# the builder makes no copies of gates. The leaves aim at the slew of the
+# settings, not the libraries' sharper one.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -no_gate_clones \
+    -max_slew $cts_leaf_slew
 
 # Give the spare flops a tree of their own
 # Spares on the functional tree would each take a balanced branch, or load
