@@ -52,6 +52,21 @@ proc stop {message} {
     error $message
 }
 
+# Repair the nets that case analysis holds constant
+# test_mode and scan_en are constant in both modes, so the timer gives the
+# nets behind them, such as the test enable of every clock gate, no slew,
+# and repairs rebuild them from the smallest cells on long wires. Sign-off
+# still judges their slew, so they are repaired with that case analysis
+# lifted, and the modes are read again afterwards.
+proc repair_constant_nets {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+    repair_design
+    read_modes
+}
+
 # Report slack on the global routes
 proc report_slack {label} {
     estimate_parasitics -global_routing
@@ -88,6 +103,11 @@ if {$step eq "global"} {
             break
         }
     }
+
+    global_route -start_incremental
+    repair_constant_nets
+    detailed_placement
+    global_route -end_incremental
 
     # Protect the gates against antennas
     set diodes [repair_antennas $antenna_diode -ratio_margin $antenna_margin]
@@ -128,6 +148,7 @@ if {$step eq "finish"} {
     repair_design
     repair_timing -setup -setup_margin $finish_setup_margin -skip_remap -skip_cell_moves
     repair_timing -hold -hold_margin $hold_margin
+    repair_constant_nets
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $results/reports/final_drc.rpt -verbose 1
