@@ -169,3 +169,20 @@ def test_case_meta_carries_alarm_hold(tmp_path):
     meta = model.read_hex(str(tmp_path / "idle" / "meta.hex"))
     assert meta[0] == len(stim)
     assert meta[2:] == [model.ALARM_HOLD, 0xFFFFFFFF]
+
+
+def test_range_blocks_connect_only_group_and_bar():
+    for fillers, top in ((37, False), (2, False), (60, True)):
+        lines, held = gen_cases.range_block(fillers, top)
+        assert len(lines) == 8 and held == [False] + [True] * 4 + [False] * 3
+        assert sum(len(runs) for runs in lines[:5]) == fillers
+        assert all(len(runs) <= 12 for runs in lines)
+
+        # Check that only the bar reaches the line above it
+        for above, below in zip(lines[:5], lines[1:6]):
+            for left, right in below:
+                assert all(not (left <= b + 1 and a <= right + 1) for a, b in above) \
+                    or (above is lines[4] and top)
+        group, bar = lines[5], lines[6]
+        (left, right), = bar
+        assert all(left <= a and b <= right for a, b in group)
