@@ -107,6 +107,9 @@ cases-current:
 	@rm -rf build/cases_check
 	python3 model/gen_cases.py --out build/cases_check > build/cases_check.log
 	diff -r build/cases_check tests/cases --exclude=README.rst
+	@rm -rf build/extra_cases_check
+	python3 model/gen_cases.py --extra --out build/extra_cases_check > build/extra_cases_check.log
+	diff -r build/extra_cases_check tests/extra_cases --exclude=README.rst
 
 # Landing checks, as CI runs them
 .PHONY: check
