@@ -133,6 +133,12 @@ what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock branch to another"
 
+# Merges across the whole label range, on the locked chip bench
+[[extra_bench]]
+top = "bwp_chip_tb"
+files = ["tb/bwp_chip_tb.sv"]
+plusargs = ["+test=labels +idle_cycles=0 +cases=tests/extra_cases +case=highlabels"]
+
 # Lines stopped with both clocks running, after the units have drained
 [power]
 workload = "test=labels"
