@@ -14,8 +14,8 @@ set sdc_file [flow_env FLOW_SDC constraints/func.sdc]
 set top bwp_chip
 
 # Threads
-# Pinned so that runs repeat; a busy machine may lower it through FLOW_THREADS.
-set threads [flow_env FLOW_THREADS 8]
+# Pinned so that runs repeat. Release 1.3 was laid out at four.
+set threads [flow_env FLOW_THREADS 4]
 
 # Kit views
 set pdk [file join [flow_env PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref]
