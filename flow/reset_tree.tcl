@@ -147,6 +147,33 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Corner of a detour round a macro that an upright leg would cross
+# The route runs up or down at the load's x, and signal wires cannot run
+# upright over a macro, so the router takes such a leg round the macro's
+# nearer end. The corner beside that end at the load's height is returned,
+# or nothing when the leg crosses no macro.
+proc detour_corner {from to} {
+    global reset_tree_macros reset_tree_macro_halo
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set low [expr {min($y1, $y2)}]
+    set high [expr {max($y1, $y2)}]
+    set best {}
+    foreach box $reset_tree_macros {
+        lassign $box left bottom right top
+        if {$x2 <= $left || $x2 >= $right || $high <= $bottom || $low >= $top} {
+            continue
+        }
+        foreach side [list [expr {$left - 2 * $reset_tree_macro_halo}] [expr {$right + 2 * $reset_tree_macro_halo}]] {
+            set length [expr {abs($x1 - $side) + abs($y1 - $y2) + abs($side - $x2)}]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length [list $side $y2]]
+            }
+        }
+    }
+    return [lindex $best 1]
+}
+
 # Spot for a repeater on the route, off the macros
 # Cells cannot stand on a macro, so the spot moves back toward the load in
 # steps until it is clear, or forward past the macro if that reaches the load.
@@ -267,6 +294,24 @@ proc repeat_net {name net} {
         lappend reached $node
         set left [lsearch -all -inline -not -exact $left $node]
     }
+    # Route edges round the macros that they would cross upright
+    # Each such edge gets a node without a pin at the detour's corner, so
+    # that its planned wire and its repeaters follow the detour.
+    foreach parent [dict keys $tree_children] {
+        set children {}
+        foreach child [dict get $tree_children $parent] {
+            set corner [detour_corner [lindex [dict get $tree_nodes $parent] 0] [lindex [dict get $tree_nodes $child] 0]]
+            if {$corner ne ""} {
+                set node [incr index]
+                dict set tree_nodes $node [list $corner ""]
+                dict set tree_children $node [list $child]
+                set child $node
+            }
+            lappend children $child
+        }
+        dict set tree_children $parent $children
+    }
+
     lassign [repeat_node $name 0] pins wire
     foreach iterm $pins {
         if {[$iterm getNet] ne $net} {
