@@ -436,6 +436,14 @@ change in its RTL, so all 108 groups are free again, their inputs tied low
 and their flops on the spare clock tree and outside the scan chains (r13,
 own check ``own-spares``).
 
+From release 1.3 the spare clock tree stands still. Its root is a clock
+gate of its own, ``spare_clock_gate`` (``sg13g2_slgcp_1``, beside the
+output unit's gate), whose ``GATE`` and ``SCE`` pins sit on the net
+``spare_clock_enable`` of the tie cell ``spare_clock_tie``. An ECO that
+uses a spare flop must also move ``GATE`` to a tie-high cell, or to the
+enable that the change needs; the tree below it is already built and
+balanced.
+
 ``make views`` writes the map from the final database
 (``scripts/spare_map.py``): ``build/views/bwp_chip.spares.csv``
 lists every
@@ -446,7 +454,7 @@ copy is ``doc/spare_map.csv``.
 .. figure:: ../runs/spare_map.png
    :width: 90%
 
-   Spare-cell groups (red) over the die of run r13 (release 1.2), the core
+   Spare-cell groups (red) over the die of run r14 (release 1.3), the core
    (grey), the SRAM macros (blue), the pad cells and bond pads (brown) and a
    200 um circle round each group's centre (green).
 
