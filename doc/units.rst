@@ -169,6 +169,35 @@ alarm stretch count. ``bwp_core`` enables each gate one cycle ahead:
 ``clk_rst`` registers each enable on the free ``clk`` beside its gate, so a
 beat in the unit before always opens the gate before it arrives.
 
+The FIFO and the formatter have clock gates of their own, written in the
+RTL as instances of ``clock_gate``, and the layout adds one for the spare
+flops. Each enable is the OR of the load conditions of the registers
+behind it, and it is computed on the clock in front of the gate, never on
+the gated one. ``clk_rst`` hands its test enable
+(``test_enable``) to these units, so that scan shift opens them as it
+opens the unit gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Registers behind it
+     - Enable
+   * - ``async_fifo``
+     - ``g_entry[i].u_gate`` (16)
+     - One FIFO entry each (26 bits)
+     - A write to that entry
+   * - ``out_fmt``
+     - ``u_store_gate``
+     - ``zone_mean``, ``zone_poor``, ``zone_start``, ``zone_start_active``,
+       the queue and the divider's data stages
+     - Any load of those registers
+   * - Spare groups
+     - ``spare_clock_gate`` (in the layout)
+     - The 108 spare flops
+     - Tied low; an ECO ties it high
+
 Unit specific ports
 ~~~~~~~~~~~~~~~~~~~
 
@@ -290,6 +319,11 @@ Unit specific ports
      - in
      - 1
      - Ungated ``clk`` for the divider and the port flops
+   * - 
+     - ``test_enable``
+     - in
+     - 1
+     - Opens ``u_store_gate`` in scan shift (also an input of ``async_fifo``)
    * - 
      - ``out_clk``, ``out_valid``, ``out_data``, ``alarm``
      - out
