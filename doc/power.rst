@@ -152,6 +152,61 @@ the target needs, so the target is within reach but with little room to
 spare; the data-driven gates are the reserve.
 Idle power falls by about 1.7 mW with the FIFO gates.
 
+What release 1.3 changes
+------------------------
+
+Release 1.3 takes the changes below. Each figure is from trial t5 of run
+r14, whose final DEF is that of the release build, split by
+``scripts/power_split.py`` and set against ``runs/power_r13.rst`` (mW,
+workload at typical unless it says idle). ``runs/power_r14.rst`` is the
+split of the release run itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Change
+     - Where
+     - Release 1.2
+     - Release 1.3
+   * - The spare flops' clock tree hangs on a gate of its own
+       (``spare_clock_gate``) whose enables a tie-low cell holds
+     - Flow (tree stage)
+     - Spare groups 2.542
+     - 0.002
+   * - The labeler's flag vectors load as a whole on one enable each,
+       and ``read_q`` loads only after a read of its memory
+     - ``ccl_unit``, ``ccl_label_pool``
+     - Labeler 3.896 (clock pins 3.240), clock network 6.437
+     - 1.314 (0.467), 2.717
+   * - Each history capture loads only after a read of its macro
+     - ``col_update``
+     - Column unit 12.206, ``hist_captured`` clock pins 1.235
+     - 10.777, 0.129
+   * - Each FIFO entry has a clock gate written in the RTL on its write
+     - ``async_fifo``
+     - Front end 3.321, clock network 3.830, idle 3.148
+     - 2.432, 1.770, idle 0.926
+   * - The formatter's zone tables, queue and divider data sit behind one
+       gate written in the RTL, open in 4.5% of the workload
+     - ``out_fmt``
+     - Formatter's gates 0.921, clock network 3.440
+     - 0.330, 1.912
+   * - The tree's leaves aim at 0.15 ns at slow, not the libraries'
+       92.5 ps
+     - Flow (tree stage)
+     - Clock tree row 11.850 (1,979 cells)
+     - 8.739 (1,910 cells)
+
+Standard cells come to 43.127 mW (1.2: 54.388), of which the clock
+network is 24.054 mW (35.475), and the total to 97.454 mW (108.718), with
+the memories at 49.734 mW and the pads at 4.593 mW. Idle standard cells
+draw 1.607 mW (4.004), 3.7% of the workload's. The hold and delay cells
+take 0.281 mW (0.263). The labeler's and formatter's rows take in their
+new gates, and the clock tree row falls both by the leaf slew and by the
+branches that now stop behind gates, so the rows do not split the saving
+change by change exactly.
+
 Weighed and not taken
 ---------------------
 
@@ -161,6 +216,20 @@ Weighed and not taken
   counted). Removing them gains at most that, and the buffers' part comes
   with the change on the tree above.
 - Hold and delay cells: 0.263 mW in all; none toggle enough to matter.
+- Each small inferred gate driving its registers itself, without the
+  buffer that the tree builder puts below it (tree trial c1 of run r14): the
+  kit's only scan-ready gate, ``sg13g2_slgcp_1``, drove its 4 to 7
+  registers at 100 to 150 ps at typical, and 325 of 1,242 gates at more
+  than the sign-off's 150 ps. The buffers stay, at the leaf slew above.
+- The column-record captures (``colrec_captured``) loaded only after a
+  read: their macros read in 82.5% of the window, and the 18 gates that
+  it takes cost about what it saves (some 0.03 mW net).
+- A gate of its own for the labeler's run tables and label state, open in
+  1.5% of the workload: it should save up to 1.8 mW, but it adds a
+  mutant (its test enable stuck at 0) that no bench can show, and the
+  target is met without it.
+- Synthesis settings for the FIFO's gates: no setting gates a register
+  behind the pixel clock mux, so the gates are written in the RTL.
 - ``stage2_leaving_select``: eight bits; it does not reach the report's
   list of the 30 groups that clock most without a change (the last holds
   0.100 mW).
