@@ -153,3 +153,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 51.72%
      - 59,195 placed
+   * - :doc:`r14_release_1_3`
+     - 60d9817
+     - ``make signoff`` from a clean checkout (sign-off run clean9): release 1.3, power recovery, trials t1 to t5
+     - +0.373
+     - 0.00
+     - +0.079
+     - 3,179 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 51.64%
+     - 58,163 placed
