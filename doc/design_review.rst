@@ -308,20 +308,40 @@ items follow as they are done.
    * - P1
      - The total and standard-cell targets disagreed (46.0 mW of cells and 1.2's 54.33 mW of memories and pads exceed 100.0 mW), and no check read either figure.
      - The standard-cell target binds at 45.6 mW, memories and pads not above 1.2's, 100.0 mW in all; ``own-power`` judges every target, and a miss stands in ``signoff/pending`` under ``own-power`` with its figure.
-     - ``make own-power`` on the release 1.2 layout (run own_power1, at commit 2559472): three targets open with 1.2's figures, the others met. Open until the release run.
+     - ``make own-power`` on the release 1.2 layout (run own_power1, at commit 2559472): three targets open with 1.2's figures. Run r14 (``clean9``) meets all of them: standard cells 43.127 mW, total 97.454 mW, memories 49.734 mW, pads 4.593 mW, idle 1.607 mW (3.7%); their rows left ``signoff/pending``.
    * - P2
      - The power split could not be read from the command's instance table alone: the layout tool's cells carry no unit, and a flop's clock-pin energy lies in its own row, so the command's clock figure leaves out what may be the clock network's largest part.
      - ``scripts/power_split.py`` places cells without a unit by what they drive (inferred gates by the registers they clock), gives the trees, scan cells, spares and fill rows of their own, and adds an estimate of the registers' clock-pin power from the Liberty and the activity.
-     - Release 1.2: ``runs/power_r13.rst`` (clean8, run r13), parts equal to the command's figures; clock pins 18.318 mW, checked at 4.950 against 5.177 mW on the registers that do not toggle. ``scripts/tests`` sees it fail on a missing column, parts that do not add up, an unplaced instance and a missing activity file. Release 1.3: open.
+     - Release 1.2: ``runs/power_r13.rst`` (clean8, run r13), parts equal to the command's figures; clock pins 18.318 mW, checked at 4.950 against 5.177 mW on the registers that do not toggle. ``scripts/tests`` sees it fail on a missing column, parts that do not add up, an unplaced instance and a missing activity file. Release 1.3: ``runs/power_r14.rst`` (``clean9``, run r14) adds up to the command's figures, with the spare tree's own gate and tie cell placed in the spare groups' row.
    * - P3
      - Moving clock gates toward their clusters fights idle power and binding limits (fanout 8, the memories' early clock pins, hold at +0.056 ns).
      - Unit gates stay at the first stage; the tree plan works within those bounds.
-     - Open: the clock network's power, buffers, insertion delay and skew before and after, on the release run.
+     - Run r14 (``clean9``): the unit gates stay at the first stage, with gates of their own only inside the FIFO and the formatter and at the spare tree's root. Clock network 24.054 mW against 35.475 (buffers 8.742 against 13.720 mW in 3,436 cells against 3,347, gates 3.200 against 3.437 mW, clock pins 12.112 against 18.318 mW), latency 2.407 ns against 2.565 ns at slow, ``clock_skew_ns`` 1.179 against 0.865 and ``port_skew_ns`` 0.494 against 0.606; hold at fast +0.079 ns against +0.056, with 2,548 hold and delay cells against 1,691.
    * - P4
      - Candidates were looser than the locked benches (``out_clk`` on every edge, the alarm bench's view of ``u_fifo``, enable registers and synchronizers that must reopen).
      - ``doc/power.rst`` lists only changes that keep those: the ``out_clk`` branch, ``u_fifo.rd_valid`` and ``rd_data``, the enable registers and the pointer synchronizers stay on their clocks.
-     - Open: the locked benches on the RTL and both netlists of release 1.3.
+     - The locked benches and cases pass unchanged on the release 1.3 RTL (``make check``) and on both netlists from random starts (sign-off ``bench`` 10 of 10 and ``gatesim`` 12 of 12 in ``clean9``).
    * - P5
      - Equivalence and memory assertions as first asked could not work where 1.2 loads registers every cycle from a memory holding its output.
      - Equivalence only for gates on 1.2's load conditions; assertions by address for memory captures, forwarding excepted; idle-cycle assertions or the own proofs for enable survivors.
-     - Open: the equivalence runs, the address assertions and the mutant run of release 1.3.
+     - ``make unit-equiv UNIT=ccl_unit``, ``make equiv-fifo`` and ``make equiv-out`` prove the changed units equal to their earlier RTL with gates as enables, and each was seen to fail on a faulty unit. ``make memory-reads-test`` checks every use of the history, column-record and labeler captures by address (261,200, 261,200 and 1,816 uses), and failed on six planted faults. The mutant run gives the same 24 of 30 and six survivors; the control draw's new survivor (``merged_away[20]`` in the labeler) is caught by the extra bench ``highlabels``, which a release run does not count.
+   * - 1.3-1
+     - The power split and the own power check (item 1).
+     - ``scripts/power_split.py`` and ``own-power``, bounds in a commit of their own.
+     - Run own_power1 (release 1.2) and ``own-power`` of ``clean9`` in run r14 (release 1.3).
+   * - 1.3-2
+     - RTL and synthesis changes, each with its figure and its measured saving (item 2).
+     - The labeler's flag enables and record capture, the history captures, the FIFO's entry gates and the formatter's table gate; commit messages give the figures of trial t4 of run r14.
+     - ``make check`` (memory read bench, unit proofs), the sign-off bench, coverage and mutant run on the release 1.3 RTL.
+   * - 1.3-3
+     - The clock tree planned for power (item 3).
+     - The spare tree behind its own tied-off gate, leaves aimed at 0.15 ns at slow; gates driving their registers without a buffer were tried and dropped (slew at typical over 150 ps).
+     - Run r14, ``clean9`` (clock network by unit before and after in the r14 record).
+   * - 1.3-4
+     - The nets that case analysis holds constant got no slew in the layout tool, and the test enable tree came out with 2.834 ns at slow (trial t2 of run r14).
+     - The global-route and routed repairs end with a repair of those nets with the case analysis lifted.
+     - Trial t3 of run r14: the sign-off's electrical check passes (19 of 19).
+   * - 1.3-5
+     - ``core_reset_net_repeater_65`` at 572 um: placement's timing repair had sized its load down to ``sg13g2_buf_4`` (the record's table gave the load's cell, not the driver's) and a level buffer planned inside a macro left the repeater on the far side of it. 83 of 145 repeaters ended below ``sg13g2_buf_8``.
+     - Level buffers are legalized before the repeaters are planned, repeaters are kept from repair, the reset report fails on an upper net over 450 um or a weaker repeater, and the planned reach is 250 um.
+     - Run r14: planned round the macros (commit 60d9817), the longest routed upper net is 344 um, no repeater below ``sg13g2_buf_8``, ``own-reset-crosstalk`` of ``clean9`` flags no net, and ``make reset-glitch`` on that net gives 2.3% at fast. Open: ``own-reset-tree`` fails on the core tree's depth, 22 buffers against 20 (latest release edge 3.434 ns, inside the 5.66 ns that the bound stands for).
