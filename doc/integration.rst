@@ -11,14 +11,14 @@ test program, or if you place the chip in a larger design. What the chip
 does at its ports is specified in the interface specification, which these
 notes follow.
 
-Release 1.2 is a full-layer revision with the function of release 1.1:
-the alarm is held for at least 16 cycles. Its pads, pins, supplies and
-clocks are those of releases 1.0.1 and 1.1. Figures marked r13 come from
-the final layout of release 1.2 (run r13). Figures marked r11 were measured
-on release 1.0.1 (run r11, sign-off runs ``record7`` and ``full2``) and not
-again on 1.2. The sign-off command's port, slack and limit checks pass on
-release 1.2 at every corner, so those figures show the margins of a like
-layout, not of this one.
+Release 1.3 is a full-layer revision with the function of release 1.2 at
+lower power. Its pads, pins, supplies and clocks are those of releases
+1.0.1 to 1.2. Figures marked r14 come from the final layout of release 1.3
+(run r14, sign-off run ``clean9``), those marked r13 from release 1.2 (run
+r13), and those marked r11 from release 1.0.1 (run r11, sign-off runs
+``record7`` and ``full2``), not measured again since. The sign-off
+command's port, slack and limit checks pass on release 1.3 at every
+corner.
 
 Pads and bond pads
 ------------------
@@ -126,10 +126,11 @@ Each synchronized reset reaches its flops through a buffer tree of its own.
 The layout tool's repair estimates whether switching neighbours could flip
 a net ahead of set and reset pins. In releases 1.0.1 and 1.1 it flagged
 three upper nets of the core tree, the root net ``core_reset_net_5_0`` at
-0.77 of the supply. Release 1.2 repeats every tree net every 300 um of
-planned route, and the estimate flags none (r13). The core tree is 17
-buffers deep and the pixel tree 8, and the latest release edge reaches a
-flop 2.986 ns after the reset mux at the slow corner (r13).
+0.77 of the supply. Release 1.2 repeated every tree net every 300 um of
+planned route, and release 1.3 every 250 um, with the routes planned round
+the macros, and the estimate flags none (r13, r14). The core tree of release 1.3 is 22 buffers
+deep and the pixel tree 9, and the latest release edge reaches a flop
+3.434 ns after the reset mux at the slow corner (r14).
 
 ``make reset-glitch`` gives the estimate a measured answer. It simulates a
 reset net in ngspice with the kit's models at the slow (1.08 V, 125 C) and
@@ -173,6 +174,16 @@ more than 30% of the supply and no load output by more than 10%.
      - 0.7%
      - 0.0%
      - Passes
+   * - 1.3, ``core_reset_net_repeater_38`` (344 um, the longest upper net)
+     - 1.2%
+     - 2.3%
+     - 0.0%
+     - Passes
+   * - 1.3, ``core_reset_net_5_0``
+     - 0.1%
+     - 0.1%
+     - 0.0%
+     - Passes
 
 The neighbours are ideal ramps with their full coupling and aligned edges,
 and their own wires and drivers are left out, so the figures bound the
@@ -207,8 +218,8 @@ Clocks
 
 ``clk`` must not run slower than ``pix_clk``, or the pixel FIFO of 16
 words can overflow, because the core takes one pair in each ``clk`` cycle.
-The pixel port had these slacks at its pins (r11, in timing of the final
-netlist with the extraction that sign-off makes):
+The pixel port had these slacks at its pins (r14, sign-off timing of the
+final layout, the worst path from a ``pix_*`` pin):
 
 .. list-table::
    :header-rows: 1
@@ -217,14 +228,14 @@ netlist with the extraction that sign-off makes):
      - Setup (ns)
      - Hold (ns)
    * - slow (1.08 V, 125 C)
-     - +1.086
-     - +0.886
+     - +1.860
+     - +1.168
    * - typical (1.2 V, 25 C)
-     - +2.651
-     - +0.533
+     - +3.121
+     - +0.701
    * - fast (1.32 V, -40 C)
-     - +3.527
-     - +0.353
+     - +3.825
+     - +0.474
 
 Output bus
 ----------
@@ -235,8 +246,8 @@ divider, and hold each word for a whole ``out_clk`` period. Capture them on
 the next rising edge of ``out_clk``. Timing assumed a receiver that needs
 the data 7.7 ns before that edge (its setup time and the board's skew
 between ``out_clk`` and the data) and holds for 1.0 ns after it. At
-sign-off the pins met this with the following slack (r11, in timing of
-the final netlist with the extraction that sign-off makes):
+sign-off the pins met this with the following slack (r14, sign-off timing
+of the final layout, the worst of ``out_valid`` and ``out_data``):
 
 .. list-table::
    :header-rows: 1
@@ -247,20 +258,20 @@ the final netlist with the extraction that sign-off makes):
      - Hold slack (ns)
      - Data held after the edge (ns)
    * - slow
-     - +2.164
-     - 9.86
-     - +3.359
-     - 4.36
+     - +2.086
+     - 9.79
+     - +3.460
+     - 4.46
    * - typical
-     - +4.745
-     - 12.45
-     - +1.567
-     - 2.57
+     - +4.710
+     - 12.41
+     - +1.647
+     - 2.65
    * - fast
-     - +6.106
-     - 13.81
-     - +0.636
-     - 1.64
+     - +6.127
+     - 13.83
+     - +0.662
+     - 1.66
 
 The packets, their order and their headers are given in the interface
 specification (Output port). ``out_data`` is zero while ``out_valid`` is
@@ -275,7 +286,7 @@ test), and stays high until 16 ``clk`` cycles after the read of the last
 such pair, so every pulse lasts at least 16 cycles (release 1.0.1: eight).
 Synchronize it in the receiver. Timing
 gives the pin two ``clk`` cycles less 5.02 ns from its launching edge, and
-it met that with +2.769 ns at the slow corner in release 1.0.1 (r11). It is low in reset and
+it met that with +4.008 ns at the slow corner (r14). It is low in reset and
 while no window is thin.
 
 Configuration packets
@@ -327,34 +338,34 @@ scan outputs are held low.
    * - 0
      - ``scan_in[0]`` (south 1)
      - ``scan_out[0]`` (south 2)
-     - 2,195
-     - 5
+     - 2,197
+     - 6
    * - 1
      - ``scan_in[1]`` (south 5)
      - ``scan_out[1]`` (south 6)
-     - 2,196
+     - 2,197
      - 6
    * - 2
      - ``scan_in[2]`` (south 11)
      - ``scan_out[2]`` (south 12)
-     - 2,196
+     - 2,197
      - 4
    * - 3
      - ``scan_in[3]`` (south 15)
      - ``scan_out[3]`` (south 16)
-     - 2,196
+     - 2,197
      - 4
 
 The chains were stitched by location after placement, so the order of the
 flops in each chain is that of the netlist (``bwp_chip.v``), from each
 ``scan_in`` pin through the flops' ``SCD`` inputs to its ``scan_out`` pin
-(r13). Every one of the design's 8,783 flops is on a chain, and no clock
+(r14). Every one of the design's 8,788 flops is on a chain, and no clock
 branch ends on a synchronizer's first stage. To shift, hold ``test_mode`` and ``rst_n`` high, raise ``scan_en``,
 and clock ``clk`` at up to 25 MHz (40 ns). Apply ``scan_in`` 2 to 16 ns
 after each rising edge of ``clk`` at the pins. ``scan_out`` settles within
 24 ns of each rising edge and holds until the next one.
 ``scan_en`` low with ``test_mode`` high is the capture cycle. A flush of
-256 bits passed through every chain in simulation of the netlist (r13, own
+256 bits passed through every chain in simulation of the netlist (r14, own
 check ``own-scan-flush``). The spare cells are outside the chains.
 
 Board load and drive
@@ -392,18 +403,18 @@ Power and IR drop
      - Value
      - Run
    * - Power of the workload, typical corner
-     - 108.7 mW: 54.4 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
-       (by unit and kind in ``runs/power_r13.rst``)
-     - r13, sign-off run ``clean8``
+     - 97.5 mW: 43.1 mW standard cells, 49.7 mW SRAM macros, 4.6 mW pads
+       (by unit and kind in ``runs/power_r14.rst``; 1.2: 108.7 mW)
+     - r14, sign-off run ``clean9``
    * - Idle (lines stopped, clocks running)
-     - 8.2 mW, of which 4.0 mW standard cells (7.4% of the workload's)
-     - r13, the idle run of its own power check
+     - 5.8 mW, of which 1.6 mW standard cells (3.7% of the workload's)
+     - r14, the idle run of its own power check
    * - Static IR drop at the workload's power
-     - ``VDD`` 0.910% (10.9 mV), ``VSS`` 0.735% (8.82 mV), limit 1.6%
-     - r13, sign-off run ``clean8``
+     - ``VDD`` 0.827% (9.92 mV), ``VSS`` 0.602% (7.22 mV), limit 1.6%
+     - r14, sign-off run ``clean9``
 
-At 1.2 V the workload takes about 87 mA on ``VDD`` (the cells and macros),
-about 14.5 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
+At 1.2 V the workload takes about 77 mA on ``VDD`` (the cells and macros),
+about 13 mA a ``VDD`` pad. The drop analysis feeds each rail at its six
 pads and leaves out the pads' own current. ``IOVDD`` feeds no logic cell or
 macro, so it was not analysed. Glitch power is not counted, since the
 activity comes from a simulation without cell delays.
@@ -413,13 +424,14 @@ Spare cells
 
 The core holds 108 spare-cell groups for later metal-only ECOs, no core
 point farther than 186.7 um from a group's centre against a limit of 200 um
-(r13). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+(r13, r14). Each group holds two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
 ``sg13g2_inv_2`` and ``sg13g2_buf_2``, one ``sg13g2_dfrbp_1`` flop and two
 ``sg13g2_tielo`` cells. Every gate input, and the flop's ``D`` and
 ``RESET_B``, is tied low by a tie cell of its own group, and every output is
-open. The flops' clock comes from a small tree of its own on the output
-unit's clock gate, so a spare flop is clocked by ``clk`` whenever that unit
-runs. The spare flops are plain flops without a scan input and sit outside
+open. The flops' clock comes from a small tree of its own behind
+``spare_clock_gate``, on the output unit's gated clock, and that gate's
+enable is tied low, so a spare flop is clocked only once an ECO opens it
+(see below). The spare flops are plain flops without a scan input and sit outside
 the scan chains, so a spare flop that an ECO uses is not scanned, and the
 chain lengths above do not change.
 
