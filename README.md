@@ -11,31 +11,31 @@ It has 78 pads and 12 SRAM macros.
 
 ![Chip layout](runs/final.png)
 
-The picture is the sealed, filled GDS of release 1.2 (run r13): the seal
+The picture is the sealed, filled GDS of release 1.3 (run r14): the seal
 ring, the pad ring with its bond pads, the history macros at the top, the
 calibration and log row under them, the labeler's memory in the middle,
 the column-record macros at the bottom left and the power mesh over the
 core.
 
-**State: routed, filled and sealed; not signed off.** Release 1.2 is a
-full-layer revision. It carries the 16-cycle alarm hold of release 1.1 in
-the RTL, and rebuilds the reset trees with repeaters so that the layout
-tool's crosstalk estimate flags no reset net. `make signoff` from a clean
-checkout of commit 72da0dd (run r13, sign-off run clean8) gives
-SIGNOFF OPEN, with the mutant bar as the one open item under its 'tool:' row; every other check of the sign-off command passes (29 passed). All fourteen of the project's own checks pass, `own-reset-crosstalk` included (no flagged reset net), and the make target ends with status 0. Since the verdict is not SIGNOFF PASS, the design is
-not signed off. See [tools/README.rst](tools/README.rst) for the team
-tools that run each step.
-
-**Release 1.3, power recovery: started.** Release 1.3 is to take the same
-function at lower workload power (see `doc/power.rst`). So far it has the
-split of release 1.2's power by unit and kind (`scripts/power_split.py`,
-output in `runs/power_r13.rst`, from sign-off run clean8 of run r13), the
-power targets in the own check `own-power`, and the changes that the split
-supports, each with the power it should save. The design is still release
-1.2's: it misses the power targets, which `signoff/pending` lists under
-`own-power` with release 1.2's figures (below), so `own-power` passes with
-those items open (run own_power1: `make own-power` on the release 1.2
-layout with sign-off run clean8 as the workload, at commit 2559472).
+**State: routed, filled and sealed; not signed off.** Release 1.3 is a
+full-layer revision with the function, ports, pads, die, macro placement
+and memories of release 1.2, at lower power (`doc/power.rst`): 97.5 mW on
+the workload at typical against 108.7 mW, 43.1 mW of it in standard cells
+against 54.4 mW, and 1.6 mW of idle standard-cell power against 4.0 mW.
+`make signoff` from a clean checkout of commit 60d9817 (run r14,
+sign-off run clean9) gives SIGNOFF OPEN, with the mutant bar as the one
+open item under its 'tool:' row; every other check of the sign-off
+command passes (28 passed; `lock`, which that clone could not reach,
+passes on a clone of the same commit beside the locked files).
+The project's own checks pass but one: `own-reset-tree` fails on the
+depth of the core reset tree, 22 buffers against its bound of 20, which
+the reset repeaters planned round the macros added (its latest release
+edge comes 3.434 ns after the reset mux at slow, against 2.986 ns in 1.2,
+inside the 5.66 ns that the bound stands for), so `make signoff` ends with
+status 2. The thirteen others pass, `own-power` (every power target met)
+and `own-reset-crosstalk` (no flagged reset net) among them. Since the verdict is not SIGNOFF PASS, the design is not signed
+off. See [tools/README.rst](tools/README.rst) for the team tools that
+run each step.
 
 ## Releases
 
@@ -44,6 +44,7 @@ layout with sign-off run clean8 as the workload, at commit 2559472).
 | 1.0.1 | The chip on the kit's current Liberty, alarm held eight cycles | dc0961b | run r11 |
 | 1.1 | 1.0.1 with the alarm held 16 cycles, as a metal-only ECO | dae3fb7 | run r12 |
 | 1.2 | The alarm hold in the RTL, repeated reset trees, all flops on the chains, all spare groups free | 72da0dd | run r13 |
+| 1.3 | 1.2 at lower power: clock gates on the labeler's flags and captures, the history captures, the FIFO entries and the formatter's tables; the spare tree stopped; reset repeaters planned round the macros | 60d9817 | run r14 |
 
 Each release is rebuilt from its own commit, in a checkout of its own:
 `git clone` the repository, `git checkout` the commit, link or create an
@@ -59,7 +60,11 @@ commit is compared with its own record, not with today's tests.
 
 The RTL was frozen at commit aaf779d. Release 1.2 changes it once, in
 commit 997f886, to hold the alarm for 16 cycles, the change that release
-1.1 made by ECO. The routed chip has a 2.92 mm square die (8,526,400 um2,
+1.1 made by ECO. Release 1.3 changes it for power, with the same function
+at the pins, in commits df3a82d and c0d6144 (the labeler), 43a89f3 (the
+history captures), 6af48d1 (the FIFO) and 70d1606 (the formatter); each
+commit names the figure of the power split that gives its reason and the
+saving measured on a trial of run r14. The routed chip has a 2.92 mm square die (8,526,400 um2,
 the locked outline), a core of 2,227.20 by 2,226.42 um and 51.72% core
 utilization (cells and macros, without filler and decap). An RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -67,37 +72,36 @@ commit.
 
 ## Targets and results
 
-Every figure below is of release 1.2 and comes from run r13: the sign-off
-run clean8 of `make signoff` in a clean checkout of commit 72da0dd, and
+Every figure below is of release 1.3 and comes from run r14: the sign-off
+run clean9 of `make signoff` in a clean checkout of commit 60d9817, and
 the project's own checks of the same run, unless its row names another
-run.
+run. Release 1.2's figure (run r13) stands in brackets where it moved.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.294 ns setup slack in `func` (`stage2_leaving_select[3]` to `out_data[98]` of the column unit; 1.1: +0.273), +2.494 ns at typical and +2.943 ns at fast; +3.760 ns in `shift` (40 ns), a reset path from `rst_n` through the deeper reset tree (1.1: +4.033) | r13, clean8, 72da0dd |
-| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.056 ns at fast, into a history memory's data input (1.1: +0.091, see Open items); +0.130 ns at typical, +0.279 ns at slow | r13, clean8, 72da0dd |
-| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r13, clean8, 72da0dd |
-| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, 72da0dd |
-| Alarm hold | At least 16 cycles after the last thin pair | High from 19 to 34 cycles after each such read in every cycle that the core alarm bench checks; no pulse under 16 cycles in the six bench runs | `make alarm-test` and sign-off `bench`, r13, 72da0dd |
+| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.373 ns setup slack in `func` (`stage2_leaving_select` to `out_data` of the column unit; 1.2: +0.294), +2.642 ns at typical and +3.115 ns at fast; +3.508 ns in `shift` (40 ns), a reset path from `rst_n` through the deeper reset tree (1.2: +3.760) | r14, clean9, 60d9817 |
+| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.079 ns at fast (1.2: +0.056), +0.134 ns at typical, +0.222 ns at slow | r14, clean9, 60d9817 |
+| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r14, clean9, 60d9817 |
+| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, 60d9817 |
+| Alarm hold | At least 16 cycles after the last thin pair | High from 19 to 34 cycles after each such read in every cycle that the core alarm bench checks; no pulse under 16 cycles in the bench runs | `make alarm-test` and sign-off `bench`, r14, 60d9817 |
 | Labeler merge | One cycle | One cycle, by design | |
-| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,969 synthesized logic cells at `MAX_RUNS` = 12 (42,298 cells as sign-off counts them); 59,195 placed cells without fill | r13, clean8, 72da0dd |
-| Clock gating | At least 90% of flops behind gates | 93.7% of 8,783 | r13 own checks, 72da0dd |
-| Idle power | At most 15% of the workload's standard-cell power | 7.4% (4.00 mW against 54.39 mW) | r13 own checks, 72da0dd |
-| Standard-cell power (release 1.3) | At most 45.6 mW on the workload at typical, 16% below release 1.2's | 54.388 mW (clock network 35.5 mW of it, `runs/power_r13.rst`); open, in `signoff/pending` | r13, clean8, 72da0dd |
-| Total power (release 1.3) | At most 100.0 mW on the workload, memories and pads not above release 1.2's | 108.718 mW; memories 49.734 mW and pads 4.596 mW, at their bounds; total open, in `signoff/pending` | r13, clean8, 72da0dd |
-| Idle standard-cell power (release 1.3) | Not above 4.00 mW, and at most 15% of the workload's | 4.004 mW; open, in `signoff/pending` | r13 own checks, 72da0dd |
-| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.72% | r13, clean8 and own checks, 72da0dd |
-| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r13, clean8, 72da0dd |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.910% (10.9 mV), `VSS` 0.735% (8.82 mV) at 108.7 mW; at 1.25 times that power 1.137% and 0.919%, against 2% | r13, clean8, 72da0dd |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um | r13 own checks, 72da0dd |
-| Spare cells | No core point farther than 200 um from a group | 186.7 um; all 108 groups free and tied off | r13 own checks, 72da0dd |
-| Scan | Four chains, full scan | 2,195 to 2,196 flops a chain, all 8,783 flops of the design, 256-bit flush clean in each; no clock branch ends on a synchronizer's first stage | r13 own checks and sign-off `crossings`, 72da0dd |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 242,424 instances; with the fill extracted as grounded wires, `func` setup +0.177 ns at slow and hold +0.058 ns at fast in the flow's reports; the stricter antenna deck (`make antenna-strict`) 0 markers, on the working copy's GDS of the same final DEF | r13, clean8 and own checks, 72da0dd |
-| Equivalence | The final netlist equal to the RTL | Sign-off `equiv` and `rtl` pass; the equivalence checker proves the placed netlist equal to the RTL in CI | r13, clean8, 72da0dd |
-| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.4% of branches | r13, clean8, 72da0dd |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30) and 100% (20 of 20), the same survivors as releases 1.0.1 and 1.1; open, with the four undecided survivors decided by the own proofs | r13, clean8, 72da0dd |
-| Reset trees | Asynchronous assertion, release through a synchronizer per domain | Core tree 1,329 buffers and repeaters, 17 deep, pixel tree 83, 8 deep, at most 8 loads a net; recovery +4.453 ns at slow, removal +0.422 ns at fast; no net flagged by the layout tool's crosstalk estimate (1.1: 3) | r13 own checks, 72da0dd |
-| Reset crosstalk, simulated | No load input over 30% of the supply, no load output over 10% | Release 1.2's longest upper reset net 9.6% at fast, output 0.0%; release 1.1's root net 30.7% at fast, output 0.1% (fails the input limit) | `make reset-glitch`, r13 |
+| Size | About 31,000 cells, `MAX_RUNS` 12 to 32 | 40,193 synthesized logic cells at `MAX_RUNS` = 12 (41,339 cells as sign-off counts them; 1.2: 40,969 and 42,298); 58,163 placed cells without fill | r14, clean9, 60d9817 |
+| Clock gating | At least 90% of flops behind gates | 98.5% of 8,788 (1.2: 93.7% of 8,783) | r14 own checks, 60d9817 |
+| Standard-cell power | At most 45.6 mW on the workload at typical (release 1.3), 16% below release 1.2's | 43.127 mW (1.2: 54.388), clock network 24.1 mW of it (35.5); by unit and kind in `runs/power_r14.rst` | r14, clean9, 60d9817 |
+| Total power | At most 100.0 mW on the workload, memories and pads not above release 1.2's | 97.454 mW (108.718); memories 49.734 mW and pads 4.593 mW (49.734 and 4.596) | r14, clean9, 60d9817 |
+| Idle power | Idle standard cells at most 4.00 mW and 15% of the workload's | 1.607 mW (1.2: 4.004 mW), 3.7% of the workload's 43.127 mW | r14 own checks, 60d9817 |
+| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 51.64% | r14, clean9 and own checks, 60d9817 |
+| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets and 0 signal ports above Metal5; sign-off `routing` and `grid` pass | r14, clean9, 60d9817 |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.827% (9.92 mV), `VSS` 0.602% (7.22 mV) at 97.5 mW (1.2: 0.910% and 0.735% at 108.7 mW); at 1.25 times that power 1.033% and 0.753%, against 2% | r14, clean9, 60d9817 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um | r14 own checks, 60d9817 |
+| Spare cells | No core point farther than 200 um from a group | 186.7 um; all 108 groups free and tied off, their clock tree stopped behind a tied-off gate | r14 own checks, 60d9817 |
+| Scan | Four chains, full scan | 2,197 flops a chain, all 8,788 flops of the design, 256-bit flush clean in each; no clock branch ends on a synchronizer's first stage | r14 own checks and sign-off `crossings`, 60d9817 |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 241,885 instances; with the fill extracted as grounded wires, `func` setup +0.267 ns at slow and hold +0.072 ns at fast in the flow's reports; the stricter antenna deck (`make antenna-strict`) 0 markers, on the GDS of trial t5, streamed from the same final DEF | r14, clean9 and own checks, 60d9817 |
+| Equivalence | The final netlist equal to the RTL | Sign-off `equiv` and `rtl` pass; the equivalence checker proves the placed netlist equal to the RTL in CI, and each changed unit equal to its earlier RTL with gates counted as enables | r14, clean9, 60d9817 |
+| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.5% of branches by the locked bench alone | r14, clean9, 60d9817 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30), the same six survivors as release 1.2; control 100% (20 of 20) with the extra bench `highlabels`, 95% (19 of 20) by the locked benches alone, which is what a release counts; open, with the four undecided survivors decided by the own proofs | r14, clean9, 60d9817 |
+| Reset trees | Asynchronous assertion, release through a synchronizer per domain | Core tree 1,428 buffers and repeaters, 22 deep against the own bound of 20 (fails `own-reset-tree`, see Open items), pixel tree 88, 9 deep, at most 8 loads a net; upper nets at most 344 um routed against 450 um; recovery +4.016 ns at slow, removal +1.534 ns; no net flagged by the layout tool's crosstalk estimate | r14 own checks, 60d9817 |
+| Reset crosstalk, simulated | No load input over 30% of the supply, no load output over 10% | Release 1.3's longest upper reset net (`core_reset_net_repeater_38`, 344 um) 2.3% at fast, output 0.0%; the root net 0.1% | `make reset-glitch`, r14 |
 
 The static drop is a linear analysis, so at 1.25 times the workload's power
 it is 1.25 times the figure above.
@@ -107,36 +111,49 @@ it is 1.25 times the figure above.
 - Mutants: 24 of 30 caught against 26. Four survivors lie in classes that
   the sign-off command sets aside or proves, but its proofs end undecided
   under a 20 s CPU limit, which `patience = 10` does not raise (runs mut4
-  to mut6, in run r13, and again in run mut7 with the same six survivors). The project's own proofs (`make
-  mutant-proofs`, `doc/mutant_proofs.rst`) decide all four: none changes
-  an output with `test_mode` and `scan_en` at 0, and the two scan mutants
-  differ only where a clock gate's test pin would rise. Two more survivors
-  (the log clear's address bit 6 inverted and `cap_lval` without reset) no
-  input can show. The pending row, which starts with 'tool:', gives each,
-  and stays until the command decides. Control logic: 20 of 20.
+  to mut7, r13 and r14, with the same six survivors). The project's own
+  proofs (`make mutant-proofs`, `doc/mutant_proofs.rst`) decide all four:
+  none changes an output with `test_mode` and `scan_en` at 0, and the two
+  scan mutants differ only where a clock gate's test pin would rise. Two
+  more survivors (the log clear's address bit 6 inverted and `cap_lval`
+  without reset) no input can show. The pending row, which starts with
+  'tool:', gives each, and stays until the command decides. Control logic:
+  20 of 20 with the extra bench `highlabels`, which a release run does not
+  count, so there it reads 19 of 20 (95%, against the bar of 70%); the
+  locked cases never merge away the label that the control draw's mutant
+  98 needs.
+- `own-reset-tree` fails on the depth of the core reset tree in run r14:
+  22 buffers against the bound of 20. Planning the repeaters round the
+  macros, which brought the longest routed upper net from 646 um to
+  344 um, added stages on the way to the far flops. The bound stands for
+  the shift bound's slack (a release edge up to 5.66 ns after the mux at
+  slow), and the measured edge is 3.434 ns, with recovery +4.016 ns; the
+  bound is to be derived again or the tree made shallower, in a run of
+  its own.
 - Timing after fill rests on the own check `own-fill-timing`. The sign-off
   command's extraction leaves a DEF's `FILLS` out, and it reads the fill
   only as a special net, which fails its placement check on the cells
   under the fill (run r08).
 - `signoff run --release` fails on the mutant bar, since nothing may stay
-  open at a release: on the build of the clean run (run r13, sign-off run release13) it ends SIGNOFF FAIL with 29 passed and the mutant bar failed, as for release 1.0.1.
+  open at a release: on the build of the clean run (run r14, sign-off run
+  release14) it ends SIGNOFF FAIL with 28 passed and the mutant bar failed,
+  as for releases 1.0.1 and 1.2.
 - Crosstalk is not a sign-off check. The layout tool's estimate flags no
-  reset net of release 1.2, and a transistor-level simulation (`make
+  reset net of release 1.3, and a transistor-level simulation (`make
   reset-glitch`, outside CI) gives the answer for the nets that it flagged
-  in release 1.1 and for release 1.2's longest upper reset net (see the
-  integration notes, Power-up and reset).
-- Hold at the fast corner is +0.056 ns, below release 1.1's +0.091 ns, into
-  the history memories' data inputs, where the repair on extracted wires
-  kept 0.065 ns because more would have cost setup slack.
-- Power (release 1.3): release 1.2 takes 54.388 mW in standard cells
-  against release 1.3's 45.6, 108.718 mW in all against 100.0, and 4.004 mW
-  idle against 4.00 (run r13). The rows stand in `signoff/pending` under
-  `own-power`; `doc/power.rst` lists the changes that should meet them.
-  The split's clock-pin figures are an estimate from the Liberty, checked
-  against the instance table on the registers that do not toggle (4.950
-  against 5.177 mW). The memory and pad bounds leave under a microwatt over
-  release 1.2's figures, which layout alone can move (`doc/power.rst`,
-  Weaknesses).
+  in release 1.1 and for the longest upper reset nets of releases 1.2 and
+  1.3 (see the integration notes, Power-up and reset).
+- `shift` setup is +3.508 ns against release 1.2's +3.760 ns, because the
+  core reset tree, planned at 250 um, holds 235 repeaters against 145 and
+  the reset path through it is longer. `clock_skew_ns` is 1.179 ns against
+  0.865 ns, and the hold and delay cells rose from 1,691 to 2,548
+  (0.281 mW against 0.263 mW).
+- Power: the split's clock-pin figures are an estimate from the Liberty,
+  checked against the instance table on the registers that do not toggle
+  (4.950 against 5.177 mW in release 1.2). The memory and pad bounds leave
+  under a microwatt over release 1.2's figures, which layout alone can
+  move (`doc/power.rst`, Weaknesses); release 1.3 reads 49.7339 against
+  49.735 mW and 4.5930 against 4.596 mW.
 - The labeler needs line ends at least 64 core cycles apart, as the
   interface specification states, so dense very short lines are not
   specified.
@@ -153,8 +170,10 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks, as CI runs them: model and script unit tests, the cases against their generator, sign-off lock, design, bench, coverage and mutants, the alarm latency bench, the flow through placement with its checks, equivalence of the placed netlist and the early sign-off run |
+| `make check` | The landing checks, as CI runs them: model and script unit tests, the cases against their generator, sign-off lock, design, bench, coverage and mutants, the alarm latency bench, the memory read bench, the equivalence of the labeler, the FIFO and the formatter with their earlier RTL, the flow through placement with its checks, equivalence of the placed netlist and the early sign-off run |
 | `make memory-reads-test` | The memory read bench on every case: each use of a history, column-record or labeler read checked against the last read of its macro, with the checked uses per group |
+| `make unit-equiv UNIT=ccl_unit UNIT_REF=COMMIT` | Equivalence of one unit's RTL with its RTL at an earlier commit, the inferred clock gates counted as enables |
+| `make equiv-fifo`, `make equiv-out` | Equivalence of the FIFO and of the output formatter with their release 1.2 RTL, with the gates written in their RTL counted as enables |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, macros, scan flops, grid and placement into `build/flow/` |
 | `make check-plan` | The placed design against the floorplan and scan plan |
@@ -171,7 +190,7 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 | `make release-note` | Fills the release note's tables of views, checksums, verdict and open items |
 | `make filled-def` | The final DEF with the GDS's fill as one grounded special net, for timing comparisons only |
 | `make signoff` | From a clean checkout: the routed layout, the sealed GDS and views, the timing with fill, then the whole sign-off run and the project's own checks |
-| `python3 model/gen_cases.py` | Regenerates the testbench cases in `tests/cases/` |
+| `python3 model/gen_cases.py` | Regenerates the testbench cases in `tests/cases/` (`--extra` the extra cases in `tests/extra_cases/`) |
 
 `build/` holds every result and is never committed.
 
@@ -181,10 +200,10 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 - `doc/interface.rst`: ports, packets, registers and reset behaviour.
 - `doc/units.rst`: the signals between the pipeline units.
 - `doc/design_review.rst`: the review findings and the test for each.
-- `tests/cases/README.rst`: the testbench's cases.
+- `tests/cases/README.rst`: the testbench's cases, and `tests/extra_cases/README.rst`: the extra bench's case.
 - `doc/checks.rst`: the project's own checks.
 - `doc/power.rst`: release 1.3's power targets, where release 1.2's power
-  goes, and the changes that the split supports.
+  goes, the changes that the split supports and what they saved.
 - `doc/mutant_proofs.rst`: the proofs of the undecided mutants.
 - `doc/integration.rst`: supplies, clocks, reset, port timing, scan and
   views, for the board, package and test engineers, with the pin list
