@@ -147,9 +147,10 @@ equiv-fifo:
 	    -o $(FIFO_EQUIV_DIR)/in/ref.v --findings $(FIFO_EQUIV_DIR)/in/ref.found \
 	    $(FIFO_EQUIV_DIR)/base/sync_ff.sv $(FIFO_EQUIV_DIR)/base/async_fifo.sv tools/eqcheck/fifo_base.sv \
 	    > $(FIFO_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(FIFO_EQUIV_DIR)/ref.log; exit 1; }
-	$(SYNTH_TOOL) tools/eqcheck/fifo_unit.tcl $(FIFO_EQUIV_DIR)/in rtl/sync_ff.sv rtl/clock_gate.sv $(FIFO_RTL) \
-	    > $(FIFO_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(FIFO_EQUIV_DIR)/synth.log; exit 1; }
+	SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/unit_synth.tcl $(FIFO_EQUIV_DIR)/synth async_fifo none \
+	    rtl/sync_ff.sv rtl/clock_gate.sv $(FIFO_RTL) > $(FIFO_EQUIV_DIR)/synth.log 2>&1 || { tail -20 $(FIFO_EQUIV_DIR)/synth.log; exit 1; }
 	@grep -E 'PROOF-001' $(FIFO_EQUIV_DIR)/synth.log
+	cp $(FIFO_EQUIV_DIR)/synth/async_fifo.v $(FIFO_EQUIV_DIR)/in/net.v
 	sed -e "s|@LIBERTY@|$(STDCELL_LIB)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
 	    tools/eqcheck/fifo_unit.yaml > $(FIFO_EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(FIFO_EQUIV_DIR))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \

@@ -1,6 +1,8 @@
 # Unit synthesis for equivalence
 
 # Take the output folder, the unit, its clock period and the sources
+# A period of "none" builds without clocks and without inferred gates, so
+# that the gates written in the RTL are the only ones.
 set out_dir [lindex $argv 0]
 set unit [lindex $argv 1]
 set period [lindex $argv 2]
@@ -45,13 +47,18 @@ set_keep_registers
 puts "unit synth: reading [llength $rtl_files] source files for $unit"
 read_rtl -top $unit -arrays bits {*}$rtl_files
 
-# Gate register enables with the chip's gate
-set_clock_gating -cells sg13g2_slgcp_1
-
-# Build on the chip's clock period, since the unit has no constraints of its own
-puts "unit synth: synthesizing at $period ns with $threads threads"
-synthesize -period $period -stages $out_dir/stages
-write_hints $out_dir/hints
+# Build without clocks, or gate register enables with the chip's gate
+# With a period, the unit builds on the chip's clock period, since it has
+# no constraints of its own.
+if {$period eq "none"} {
+    puts "unit synth: synthesizing without clocks with $threads threads"
+    synthesize
+} else {
+    set_clock_gating -cells sg13g2_slgcp_1
+    puts "unit synth: synthesizing at $period ns with $threads threads"
+    synthesize -period $period -stages $out_dir/stages
+    write_hints $out_dir/hints
+}
 write_netlist $out_dir/$unit.v
 write_register_record -flat $out_dir/$unit.registers.tsv
 puts "unit synth: done, netlist $out_dir/$unit.v"
