@@ -111,8 +111,9 @@ Checks
      - Depth and loads of each reset tree, walked from its mux on the final
        database, buffers that are not the tree's own, and recovery and
        removal slack at the slow and fast corners (``make reset-report``)
-     - At most 20 buffers deep (levels and repeaters), 8 loads a net, no
-       other buffer, no negative slack
+     - At most 22 buffers deep (levels and repeaters), latest release
+       edge from the mux within 5.66 ns, 8 loads a net, no other buffer,
+       no negative slack
      - ``flow/reset_report.tcl``
    * - ``own-reset-crosstalk``
      - Nets ahead of set and reset pins that the router's repair estimates
@@ -132,12 +133,20 @@ Checks
      - Every job decided, as expected
      - ``formal/``, ``tools/mutants.mk``
 
-The depth bound of ``own-reset-tree`` comes from the shift mode's 8.5 ns
-bound from ``rst_n``. With 4.033 ns of slack at slow in run r12 and a
-latest release edge of 2.627 ns, the release edge may reach 5.66 ns less a
-margin of 1 ns. The repeated core tree of run r13 released its latest
-sink at 2.964 ns after 17 buffers, with a slowest stage of 0.498 ns, so
-three more such stages stay inside that budget.
+The release-edge budget of ``own-reset-tree`` comes from the shift mode's
+8.5 ns bound from ``rst_n``. With 4.033 ns of slack at slow in run r12 and
+a latest release edge of 2.627 ns, the edge may reach 6.66 ns, or 5.66 ns
+with a margin of 1 ns kept back. Recovery in ``func`` leaves more room, so
+the shift bound binds. The report reads the latest edge of each tree
+against that budget. The depth bound holds a tree to as many stages as the
+budget allows at the slowest stage seen: the repeated core tree of run r13
+(trial ``t5``) released its latest sink at 2.964 ns after 17 buffers, with
+a slowest stage of 0.498 ns, so five more such stages reach 5.454 ns and a
+sixth would pass the budget, which gives 22. Until run r14 the bound was
+20, three of those five stages, with no reason in the budget for the other
+two; the change came after run r14 measured 22 buffers and a latest edge
+of 3.434 ns. The edge check was seen to fail on the r14 layout with the
+budget set to 3.0 ns.
 
 The ``--all-free`` state check failed, as it must, on the spare map of
 release 1.1, where the ECO used group ``spare_56`` and drove 12 of its

@@ -86,10 +86,10 @@ timing-final: $(call stage_reports,final)
 timing-fill: $(call stage_reports,final_fill)
 
 # Reset trees of a routed layout in func, one corner a session
-# The report fails on a tree deeper than the limit, a buffer that repair
-# added to it, a net over the fanout limit, an upper net routed past the
-# length bound, a repeater below the repeater cell or negative recovery or
-# removal.
+# The report fails on a tree deeper than the limit, a release edge over its
+# budget, a buffer that repair added to it, a net over the fanout limit, an
+# upper net routed past the length bound, a repeater below the repeater cell
+# or negative recovery or removal.
 define reset_report
 $(R)/reports/reset_$(1)_$(2)_func.rpt: $(R)/$(1).odb $(R)/reports/$(1).spef flow/reset_report.tcl flow/report_design.tcl $(CONFIG) $(FLOW_SDC)
 	@mkdir -p $(R)/reports $(R)/logs

@@ -219,14 +219,22 @@ set reset_tree_fanout 8
 set reset_tree_cells {sg13g2_buf_2 0.06 sg13g2_buf_4 0.12 sg13g2_buf_8 0.25 sg13g2_buf_16 0.5}
 set reset_tree_max_depth 6
 
-# Buffers from the reset mux to a sink, levels and repeaters together
-# The deeper tree spends the shift bound's slack from rst_n (8.5 ns), which
-# was 4.033 ns at the slow corner in run r12 with a latest release edge of
-# 2.627 ns after five levels. Less a margin of 1 ns, the release edge may
-# reach 5.66 ns. The repeated tree of trial t5 in run r13 had 17 buffers, a
-# latest release edge of 2.964 ns and a slowest stage of 0.498 ns, so three
-# more stages at that delay reach 4.46 ns, inside that budget.
-set reset_tree_max_stages 20
+# Release edge and depth of the reset trees
+# The release edge from the reset mux spends the shift bound's slack from
+# rst_n (8.5 ns), which was 4.033 ns at the slow corner in run r12 with a
+# latest release edge of 2.627 ns after five levels. Less a margin of 1 ns,
+# the edge may reach 5.66 ns. Recovery in func leaves more room (run r14:
+# slack 4.016 ns at an edge of 3.434 ns), so the shift bound binds. The
+# reset report judges the latest edge against that budget at each corner.
+# The depth bound counts buffers from the mux to a sink, levels and
+# repeaters together, as many as the budget allows at the slowest stage
+# seen: the repeated tree of trial t5 in run r13 had 17 buffers, a latest
+# edge of 2.964 ns and a slowest stage of 0.498 ns, so five more stages at
+# that delay reach 5.454 ns and a sixth 5.952 ns. Until run r14 the bound
+# took three of the five (20 stages, 4.46 ns) without a reason in the
+# budget.
+set reset_release_budget_ns 5.66
+set reset_tree_max_stages 22
 
 # Repeaters split every tree net so that no driver holds more than the
 # reach of planned route, and the router keeps the upper nets within the

@@ -126,6 +126,10 @@ foreach {tree mux_name} $reset_trees {
     if {$depth > $reset_tree_max_stages} {
         lappend failures "the $tree tree is $depth buffers deep, more than $reset_tree_max_stages"
     }
+    if {[lindex $latest 0] > $reset_release_budget_ns} {
+        lappend failures [format "the %s tree's latest release edge %.3f ns is over the budget of %.2f ns" \
+            $tree [lindex $latest 0] $reset_release_budget_ns]
+    }
     if {$foreign > 0} {
         lappend failures "the $tree tree holds $foreign buffers that are not its own"
     }
@@ -202,5 +206,5 @@ if {[llength $failures]} {
     close $report
     exit 1
 }
-say "reset trees: passed, at most $reset_tree_max_stages buffers deep and $reset_tree_fanout loads a net, no foreign buffer, upper nets within [format %.0f $reset_tree_max_wire_um] um, repeaters of at least $reset_tree_repeater_cell, no negative recovery or removal slack"
+say "reset trees: passed, at most $reset_tree_max_stages buffers deep, release edges within [format %.2f $reset_release_budget_ns] ns, $reset_tree_fanout loads a net, no foreign buffer, upper nets within [format %.0f $reset_tree_max_wire_um] um, repeaters of at least $reset_tree_repeater_cell, no negative recovery or removal slack"
 close $report
