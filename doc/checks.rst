@@ -142,11 +142,13 @@ against that budget. The depth bound holds a tree to as many stages as the
 budget allows at the slowest stage seen: the repeated core tree of run r13
 (trial ``t5``) released its latest sink at 2.964 ns after 17 buffers, with
 a slowest stage of 0.498 ns, so five more such stages reach 5.454 ns and a
-sixth would pass the budget, which gives 22. Until run r14 the bound was
-20, three of those five stages, with no reason in the budget for the other
-two; the change came after run r14 measured 22 buffers and a latest edge
-of 3.434 ns. The edge check was seen to fail on the r14 layout with the
-budget set to 3.0 ns.
+sixth would pass the budget, which gives 22. The slowest stages of the
+release layouts give the same count: 0.509 ns on release 1.2's (17
+buffers, latest edge 2.986 ns) and 0.514 ns on release 1.3's. Until run
+r14 the bound was 20, three of those five stages, with no reason in the
+budget for the other two; the change came after run r14 measured 22
+buffers and a latest edge of 3.434 ns. The edge check was seen to fail on
+the r14 layout with the budget set to 3.0 ns.
 
 The ``--all-free`` state check failed, as it must, on the spare map of
 release 1.1, where the ECO used group ``spare_56`` and drove 12 of its

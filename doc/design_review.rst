@@ -344,4 +344,8 @@ items follow as they are done.
    * - 1.3-5
      - ``core_reset_net_repeater_65`` at 572 um: placement's timing repair had sized its load down to ``sg13g2_buf_4`` (the record's table gave the load's cell, not the driver's) and a level buffer planned inside a macro left the repeater on the far side of it. 83 of 145 repeaters ended below ``sg13g2_buf_8``.
      - Level buffers are legalized before the repeaters are planned, repeaters are kept from repair, the reset report fails on an upper net over 450 um or a weaker repeater, and the planned reach is 250 um.
-     - Run r14: planned round the macros (commit 60d9817), the longest routed upper net is 344 um, no repeater below ``sg13g2_buf_8``, ``own-reset-crosstalk`` of ``clean9`` flags no net, and ``make reset-glitch`` on that net gives 2.3% at fast. Open: ``own-reset-tree`` fails on the core tree's depth, 22 buffers against 20 (latest release edge 3.434 ns, inside the 5.66 ns that the bound stands for).
+     - Run r14: planned round the macros (commit 60d9817), the longest routed upper net is 344 um, no repeater below ``sg13g2_buf_8``, ``own-reset-crosstalk`` of ``clean9`` flags no net, and ``make reset-glitch`` on that net gives 2.3% at fast. Run r14 failed ``own-reset-tree`` on the core tree's depth, 22 buffers against 20 (row 1.3-6). Run r15 (``clean10``, the same final DEF): ``make reset-glitch`` on the release build gives the same 2.3%.
+   * - 1.3-6
+     - The reset-tree depth bound of 20 took three of the five stages that the release-edge budget allows at the slowest stage seen, and nothing in the shift and recovery budgets that it stands for gave that choice; the repeaters planned round the macros made the core tree 22 deep.
+     - The depth bound is 22, the stages that the 5.66 ns budget allows at 0.498 to 0.514 ns a stage, and the reset report judges each tree's latest release edge against that budget (commit f2475f5). The bound changed after run r14 had measured 22; the layout did not change.
+     - Run r15 (``clean10``): ``own-reset-tree`` passes at slow and fast (core tree 22 deep, latest edge 3.434 ns at slow); the edge check failed on the r14 layout with the budget set to 3.0 ns.

@@ -14,7 +14,9 @@ notes follow.
 Release 1.3 is a full-layer revision with the function of release 1.2 at
 lower power. Its pads, pins, supplies and clocks are those of releases
 1.0.1 to 1.2. Figures marked r14 come from the final layout of release 1.3
-(run r14, sign-off run ``clean9``), those marked r13 from release 1.2 (run
+(run r14, sign-off run ``clean9``; run r15, from the release commit,
+rebuilt the same final DEF, and its sign-off run ``clean10`` gives every
+figure the same), those marked r13 from release 1.2 (run
 r13), and those marked r11 from release 1.0.1 (run r11, sign-off runs
 ``record7`` and ``full2``), not measured again since. The sign-off
 command's port, slack and limit checks pass on release 1.3 at every
@@ -476,8 +478,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views/`` from the final
-database, and ``make views-check`` reads each back (run r09, and on r11
-against sign-off run ``record7``). The release note lists them with their
+database, and ``make views-check`` reads each back (run r09, on r11
+against sign-off run ``record7``, and on release 1.3's views against
+``clean9`` and ``clean10``). The release note lists them with their
 checksums.
 
 .. list-table::

@@ -192,7 +192,7 @@ release 1.3 (run r14, ``clean9``), in ns:
      - +4.016
    * - Removal (reset report, fast)
      - +0.422
-     - +1.534
+     - +0.573 core tree, +0.563 pixel tree (run r15, the same layout)
 The ``func`` setup path is the one of 1.2, from ``stage2_leaving_select``
 to ``out_data`` of the column unit. The ``shift`` setup path runs from
 ``rst_n`` through the core reset tree to the labeler: with a reach of
@@ -202,6 +202,11 @@ against 2.565 ns, ``clock_skew_ns`` 1.179 ns against 0.865 ns and
 ``port_skew_ns`` 0.494 ns against 0.606 ns (the pixel domain in
 ``shift``, limit 1.2 ns). The layout holds 2,548 hold and delay cells
 against 1,691, which take 0.281 mW against 0.263 mW.
+
+This record first gave +1.534 ns for removal at fast. That is the slow
+corner's figure: the make target stopped on the slow corner's reset
+report, so the fast one did not run here. Run r15, with the same final
+DEF, ran it: +0.573 ns.
 
 Causes and fixes
 ----------------
@@ -334,6 +339,7 @@ Not run or not met
 - Timing after fill rests on ``own-fill-timing``.
 - ``make antenna-strict`` and ``make reset-glitch`` ran on the build of
   trial ``t5``, whose final DEF is the release build's, not on the release
-  build itself. ``make views-check`` was not run on release 1.3's views.
+  build itself. ``make views-check`` was not run on release 1.3's views here (run r15 ran it on
+  this build and on its own).
 - The trials ran the sign-off command's power, slack, clocks,
   constrained, crossings and electrical checks only.

@@ -163,3 +163,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 51.64%
      - 58,163 placed
+   * - :doc:`r15_release_1_3_reset_budget`
+     - f2475f5
+     - ``make signoff`` from a clean checkout (sign-off run clean10): release 1.3 with the reset trees judged by their release-edge budget; the final DEF of r14
+     - +0.373
+     - 0.00
+     - +0.079
+     - 3,179 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 51.64%
+     - 58,163 placed
