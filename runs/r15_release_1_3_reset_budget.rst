@@ -104,7 +104,9 @@ the same lines as on run r14's build (``clean9``), where it also passed.
    core_reset_net_5_0       fast   high  core_reset_repeater_14 sg13g2_buf_8      0.002    0.1%      0.000    0.0% pass
    reset glitch: passed, 2 nets at slow and fast
 
-ANTENNA_RESULT
+The stricter antenna deck (``make antenna-strict``) on this build's final
+GDS, the file that ``clean10`` checked, found no marker in 35 minutes
+(``total 0``); in run r14 it had run on trial ``t5``'s GDS.
 
 Not run or not met
 ------------------

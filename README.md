@@ -82,7 +82,7 @@ every figure of the two sign-off reports is the same but a run time. Release 1.2
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.373 ns setup slack in `func` (`stage2_leaving_select` to `out_data` of the column unit; 1.2: +0.294), +2.642 ns at typical and +3.115 ns at fast; +3.508 ns in `shift` (40 ns), a reset path from `rst_n` through the deeper reset tree (1.2: +3.760) | r15, clean10, f2475f5 |
-| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.079 ns at fast (1.2: +0.056), +0.134 ns at typical, +0.222 ns at slow | r15, clean10, f2475f5 |
+| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.079 ns at fast (1.2: +0.056), +0.134 ns at typical, +0.223 ns at slow (1.2: +0.279) | r15, clean10, f2475f5 |
 | Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r15, clean10, f2475f5 |
 | Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, f2475f5 |
 | Alarm hold | At least 16 cycles after the last thin pair | High from 19 to 34 cycles after each such read in every cycle that the core alarm bench checks; no pulse under 16 cycles in the bench runs | `make alarm-test` and sign-off `bench`, r15, f2475f5 |
@@ -98,7 +98,7 @@ every figure of the two sign-off reports is the same but a run time. Release 1.2
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um | r15 own checks, f2475f5 |
 | Spare cells | No core point farther than 200 um from a group | 186.7 um; all 108 groups free and tied off, their clock tree stopped behind a tied-off gate | r15 own checks, f2475f5 |
 | Scan | Four chains, full scan | 2,197 flops a chain, all 8,788 flops of the design, 256-bit flush clean in each; no clock branch ends on a synchronizer's first stage | r15 own checks and sign-off `crossings`, f2475f5 |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 241,885 instances; with the fill extracted as grounded wires, `func` setup +0.267 ns at slow and hold +0.072 ns at fast in the flow's reports; the stricter antenna deck (`make antenna-strict`) 0 markers, on the GDS of trial t5, streamed from the same final DEF | r15, clean10 and own checks, f2475f5 |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 241,885 instances; with the fill extracted as grounded wires, `func` setup +0.267 ns at slow and hold +0.072 ns at fast in the flow's reports; the stricter antenna deck (`make antenna-strict`) 0 markers on the release build's GDS | r15, clean10 and own checks, f2475f5 |
 | Equivalence | The final netlist equal to the RTL | Sign-off `equiv` and `rtl` pass; the equivalence checker proves the placed netlist equal to the RTL in CI, and each changed unit equal to its earlier RTL with gates counted as enables | r15, clean10, f2475f5 |
 | Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each; 99.3% of lines, 98.5% of branches by the locked bench alone | r15, clean10, f2475f5 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30), the same six survivors as release 1.2; control 100% (20 of 20) with the extra bench `highlabels`, 95% (19 of 20) by the locked benches alone, which is what a release counts; open, with the four undecided survivors decided by the own proofs | r15, clean10, f2475f5 |
