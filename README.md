@@ -66,7 +66,7 @@ at the pins, in commits df3a82d and c0d6144 (the labeler), 43a89f3 (the
 history captures), 6af48d1 (the FIFO) and 70d1606 (the formatter); each
 commit names the figure of the power split that gives its reason and the
 saving measured on a trial of run r14. The routed chip has a 2.92 mm square die (8,526,400 um2,
-the locked outline), a core of 2,227.20 by 2,226.42 um and 51.72% core
+the locked outline), a core of 2,227.20 by 2,226.42 um and 51.64% core
 utilization (cells and macros, without filler and decap). An RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
