@@ -236,9 +236,12 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r13 (release 1.2, ``make signoff`` in a clean
-checkout of commit 72da0dd) all 14 checks passed. Releases 1.0.1 and 1.1
-(runs r11 and r12) had failed ``own-reset-crosstalk`` on three reset nets.
+On the final layout of run r15 (release 1.3, ``make signoff`` in a clean
+checkout of commit f2475f5, the final DEF of run r14) all 14 checks
+passed. Run r14 had failed ``own-reset-tree`` on depth (22 buffers against
+the bound of 20 of that time), release 1.2 (run r13) passed all 14, and
+releases 1.0.1 and 1.1 (runs r11 and r12) had failed
+``own-reset-crosstalk`` on three reset nets.
 
 .. list-table::
    :header-rows: 1
@@ -249,11 +252,14 @@ checkout of commit 72da0dd) all 14 checks passed. Releases 1.0.1 and 1.1
    * - Plan
      - Passed
    * - Utilization
-     - 51.72%
+     - 51.64%
    * - Clock gating
-     - 93.7% of 8,783 flip-flops
-   * - Idle power
-     - 7.4%, 4.004 mW against 54.388 mW of standard-cell power
+     - 98.5% of 8,788 flip-flops
+   * - Power
+     - Every target met: standard cells 43.127 mW (at most 45.6), in all
+       97.454 mW (at most 100), memories 49.734 mW and pads 4.593 mW (at
+       most 49.735 and 4.596), idle standard cells 1.607 mW, 3.7% of the
+       workload's
    * - Spares
      - 186.7 um from the farthest core point, all 108 groups free and tied off
    * - TopMetal2
@@ -261,18 +267,18 @@ checkout of commit 72da0dd) all 14 checks passed. Releases 1.0.1 and 1.1
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
    * - Timing after fill
-     - ``func`` setup +0.177 ns at slow (+0.293 ns without fill), hold
-       +0.058 ns at fast (+0.056 ns without)
+     - ``func`` setup +0.267 ns at slow (+0.373 ns without fill), hold
+       +0.072 ns at fast (+0.078 ns without), in the flow's reports
    * - Reset outputs
      - Passed
    * - Scan flush
-     - Passed, chains of 2,195, 2,196, 2,196 and 2,196 flip-flops
+     - Passed, four chains of 2,197 flip-flops
    * - Pin list
      - Passed, the committed list matches all 78 pads
    * - Reset trees
-     - Passed: core 1,329 buffers, 17 deep, pixel 83, 8 deep, at most 8
-       loads a net, no other buffer, recovery +4.453 ns at slow and removal
-       +0.422 ns at fast
+     - Passed: core 1,428 buffers, 22 deep, latest release edge 3.434 ns
+       at slow, pixel 88, 9 deep, at most 8 loads a net, no other buffer,
+       recovery +4.016 ns at slow and removal +0.563 ns at fast
    * - Reset crosstalk
      - Passed, no flagged net (releases 1.0.1 and 1.1: 3 nets, the root
        net at 0.77 of the supply)
