@@ -33,12 +33,10 @@ if {$::clock_tree_built} {
 
 # Test pins
 # Hold scan test off, so that the pixel clock mux selects pix_clk, the reset
-# synchronizers are in use and the scan outputs stay low.
+# synchronizers are in use and the scan outputs stay low. The board holds
+# only test_mode, and scan_en reaches the flops and clock gates through the
+# test enable cell, which test_mode low holds at 0.
 set_case_analysis 0 [get_ports test_mode]
-
-# Hold scan shift off, so that the flops take their data and the clock
-# gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
 
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

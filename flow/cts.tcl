@@ -253,7 +253,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Check the scan enable tree
-# scan_en reaches every scan flop and the test enable gate, and sits under
+# The test enable reaches every scan flop and clock gate, and sits under
 # case analysis in both modes, so repair may leave a net of its tree over
 # the fanout limit. Such a net hands its farthest loads to a new buffer.
 proc scan_enable_nets {net} {
@@ -298,7 +298,7 @@ proc split_net {net limit} {
 }
 
 set scan_splits 0
-set scan_root [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set scan_root [[[$block findInst u_core.u_clk_rst.u_test_enable_gate] findITerm X] getNet]
 foreach net [scan_enable_nets $scan_root] {
     split_net $net $cts_cluster_size
 }

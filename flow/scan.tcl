@@ -7,19 +7,20 @@ read_db $results/2_macros.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Find the scan enable
-set scan_en_pad [$block findInst u_pad_scan_en]
-if {$scan_en_pad eq "NULL"} {
-    error "the scan enable pad u_pad_scan_en is missing"
+# Find the test enable
+# The flops' scan enables take the test enable cell's output, test_mode and
+# scan_en together, so that scan_en has no effect while test_mode is low.
+set test_enable_gate [$block findInst u_core.u_clk_rst.u_test_enable_gate]
+if {$test_enable_gate eq "NULL"} {
+    error "the test enable cell u_core.u_clk_rst.u_test_enable_gate is missing"
 }
-set scan_en [[$scan_en_pad findITerm p2c] getNet]
-if {$scan_en eq "NULL"} {
-    set scan_en [odb::dbNet_create $block scan_en_core]
-    [$scan_en_pad findITerm p2c] connect $scan_en
+set test_enable [[$test_enable_gate findITerm X] getNet]
+if {$test_enable eq "NULL"} {
+    error "the test enable cell u_core.u_clk_rst.u_test_enable_gate drives no net"
 }
 
 # Swap each flop for its scan twin
-# The twin keeps the name and the signal nets. SCE joins the scan enable now,
+# The twin keeps the name and the signal nets. SCE joins the test enable now,
 # and SCD stays open until the chains are stitched after placement.
 array set twin $scan_swap
 set swapped 0
@@ -41,19 +42,14 @@ foreach inst [$block getInsts] {
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }
-    [$scan_flop findITerm SCE] connect $scan_en
+    [$scan_flop findITerm SCE] connect $test_enable
     incr swapped
 }
 puts "Swapped $swapped flops for scan flops"
 
 # Open every inferred clock gate in scan shift
 # Synthesis ties their test enables low; the unit gates already take the
-# test enable cell's output, which is test_mode and scan_en together.
-set test_enable_gate [$block findInst u_core.u_clk_rst.u_test_enable_gate]
-if {$test_enable_gate eq "NULL"} {
-    error "the test enable cell u_core.u_clk_rst.u_test_enable_gate is missing"
-}
-set test_enable [[$test_enable_gate findITerm X] getNet]
+# test enable.
 set opened 0
 foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
