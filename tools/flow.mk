@@ -52,9 +52,9 @@ synth: $(SYNTH_DIR)/bwp_chip.v
 # The checker refuses inputs in its own folder and paths through a link, so
 # it runs in the real folder with its inputs one level below. Both designs
 # take the pads as wires from eqcheck/pads.v, since a pad compared as a box
-# would hide test_mode and scan_en from the job's constants. These hold scan
-# test off, so the stitched chains and the scan outputs compare in functional
-# mode. The copy of the netlist leaves out bond pads and supply pads, which
+# would hide test_mode from the job's constants. The job holds only test_mode
+# low, as the board does, so the stitched chains and the scan outputs compare
+# in functional mode with scan_en free. The copy of the netlist leaves out bond pads and supply pads, which
 # have no function, and the job ignores the pad ring's corners and fillers.
 EQUIV_NETLIST ?= build/flow/5_place.v
 EQUIV_DIR := build/equiv
