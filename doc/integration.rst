@@ -366,7 +366,11 @@ branch ends on a synchronizer's first stage. To shift, hold ``test_mode`` and ``
 and clock ``clk`` at up to 25 MHz (40 ns). Apply ``scan_in`` 2 to 16 ns
 after each rising edge of ``clk`` at the pins. ``scan_out`` settles within
 24 ns of each rising edge and holds until the next one.
-``scan_en`` low with ``test_mode`` high is the capture cycle. A flush of
+``scan_en`` low with ``test_mode`` high is the capture cycle. In functional
+use only ``test_mode`` must be held low. ``scan_en`` reaches the flops' scan
+enables and the clock gates' test enables only through the test enable cell
+(``test_mode`` and ``scan_en``), so it may be high, low or toggling while
+``test_mode`` is low. A flush of
 256 bits passed through every chain in simulation of the netlist (r14, own
 check ``own-scan-flush``). The spare cells are outside the chains.
 

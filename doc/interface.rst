@@ -81,7 +81,7 @@ runs at 1.2 V. Inputs are sampled on the rising edge of their clock.
      - in
      - 1
      - ``clk``
-     - Scan shift enable. Used only while ``test_mode`` is high.
+     - Scan shift enable. Used only while ``test_mode`` is high, and of no effect while it is low.
    * - ``scan_in``
      - in
      - 4
@@ -553,5 +553,7 @@ Scan test
 With ``test_mode`` high, ``clk`` takes the place of ``pix_clk`` in the pixel
 domain and the reset synchronizers are bypassed. ``scan_en`` high then opens
 every clock gate, so that ``clk`` clocks every flip-flop, and shifts the four
-chains from ``scan_in`` to ``scan_out`` at up to 25 MHz. Functional behaviour
-is specified only with ``test_mode`` low.
+chains from ``scan_in`` to ``scan_out`` at up to 25 MHz. The flip-flops' scan
+enables and the clock gates' test enables take ``test_mode`` and ``scan_en``
+together, so ``scan_en`` does nothing while ``test_mode`` is low. Functional
+behaviour is specified only with ``test_mode`` low.
