@@ -124,13 +124,16 @@ Lines
 
 A line is a sequence of pixel pairs with ``pix_lval`` high on consecutive
 edges. Pair ``p`` holds columns ``2p`` (``pix_data[11:0]``) and ``2p+1``
-(``pix_data[23:12]``). A full line has 512 pairs (1,024 pixels). Pairs after
-the 512th are dropped until ``pix_lval`` falls. A line that ends after fewer
+(``pix_data[23:12]``). A full line has 512 pairs (1,024 pixels). A longer
+line ends with its 512th pair, and its further pairs are dropped until
+``pix_lval`` falls. A line that ends after fewer
 than 512 pairs is a short line. Its pairs are processed as usual, and the
 columns that it did not reach are left as they were: their history and
 column sums are not updated by that line, and they have no windows in it.
-The next line then starts at pair 0. A line ends where ``pix_lval`` falls, so
-line blanking is at least one idle word, and it may be no longer than that.
+The next line then starts at pair 0. A line ends at the first word with
+``pix_lval`` low, which may be a packet word, so line blanking is at least
+one word. The next line can start on the edge after that word, or after a
+packet's last word.
 
 Lines are numbered from 0, counting every line (full or short) that the core
 receives after it leaves reset. The line number wraps at 65,536.
@@ -264,7 +267,7 @@ returns 0.
      - 16
      - RO
      - 0
-     - Runs not tracked because the line already had ``MAX_RUNS`` runs, saturating
+     - Runs not tracked because the line already had ``MAX_RUNS`` runs (12 in ``bwp_chip``), saturating
    * - 0x0C
      - ``NO_LABEL_RUNS``
      - 16
@@ -480,7 +483,7 @@ the packet type.
      - Record ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``
    * - 3
      - Readback
-     - ``[5:0]`` register address
+     - ``[5:0]`` register address, ``[11:6]`` zero
      - Value ``[15:0]``, then value ``[23:16]`` zero-extended
 
 Order and arbitration
@@ -502,7 +505,8 @@ that finds eight waiting is dropped and sets ``STATUS[1]``. A closed record
 waits in the labeler's store and keeps its label until it is sent. The
 records of at most four closing lines can wait with their own line numbers.
 If the port falls further behind, records of later closing lines wait with
-the fourth line's number, and their headers are not specified. When the
+the fourth line's number and are sent among its records in any order, and
+their headers are not specified. When the
 store has no free label for a new run, the run is counted in
 ``NO_LABEL_RUNS``, as above.
 
