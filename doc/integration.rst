@@ -212,7 +212,9 @@ Clocks
      - West, order 14
      - 100 MHz (10 ns), asynchronous to ``clk``
      - The AFE's forwarded clock, with ``pix_lval``, ``pix_tag`` and
-       ``pix_data`` changing 0 to 4.5 ns after its rising edge at the pins
+       ``pix_data`` changing 0 to 4.5 ns after its rising edge at the pins.
+       It may stop between words, without short pulses, once it has given
+       two rising edges after the last word of a line or packet.
    * - ``out_clk``
      - East, order 11 (output)
      - ``clk`` / 2 (17.02 ns)

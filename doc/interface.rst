@@ -119,6 +119,13 @@ Each rising edge of ``pix_clk`` carries one word, classified as follows.
      - 0
      - Idle
 
+``pix_clk`` may stop after any word and start again later, as long as it
+gives no short pulse. A word reaches the core only after the two rising
+edges of ``pix_clk`` that follow the one that samples it, so before a stop
+the clock must give two more rising edges after a line's last pair or a
+packet's last word (two idle words, for example), or that line or packet
+waits at the port until the clock runs again.
+
 Lines
 ~~~~~
 
