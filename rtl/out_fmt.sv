@@ -44,7 +44,7 @@ module out_fmt (
     localparam int STAGE_STEPS [DIVIDER_STAGES] = '{3, 3, 3, 3, 2, 2};
 
     localparam logic [1:0] ZONE_IDLE = 2'd0;
-    localparam logic [1:0] ZONE_FILL = 2'd1;
+    localparam logic [1:0] ZONE_DIVIDE = 2'd1;
     localparam logic [1:0] ZONE_PENDING = 2'd2;
     localparam logic [1:0] ZONE_SENDING = 2'd3;
 
@@ -88,11 +88,14 @@ module out_fmt (
     logic [11:0] zone_block;
     logic [1:0]  zone_state;
     logic        fill_start;
-    logic        fill_line;
-    logic        fill_active;
-    logic        fill_done;
+    logic        fill_bank;
+    logic        line_bank;
+    logic        zone_bank;
     logic        block_end;
-    logic        capture_pending;
+    logic        block_take;
+    logic        block_done;
+    logic        poor_capture;
+    logic        bank_draining;
     logic        means_ready;
     logic        zone_packet_start;
     logic        zone_packet_end;
@@ -100,7 +103,6 @@ module out_fmt (
     // Zone sums
     logic        accumulate;
     logic        new_zone;
-    logic        flush_pending;
     logic        sum_active;
     logic [4:0]  sum_zone;
     logic [28:0] sum_total;
@@ -109,6 +111,7 @@ module out_fmt (
 
     // Divider pipeline
     logic        divider_valid [DIVIDER_STAGES];
+    logic        divider_bank [DIVIDER_STAGES];
     logic [4:0]  divider_zone [DIVIDER_STAGES];
     logic [9:0]  divider_pairs [DIVIDER_STAGES];
     logic [8:0]  divider_remainder [DIVIDER_STAGES];
@@ -117,9 +120,9 @@ module out_fmt (
     logic [15:0] step_bits [DIVIDER_STAGES];
     logic        divider_busy;
 
-    // Zone results
-    logic [15:0] zone_mean [ZONES];
-    logic [ZONES-1:0] zone_visited;
+    // Zone results, two banks of means and visited zones
+    logic [15:0] zone_mean [2][ZONES];
+    logic [ZONES-1:0] zone_visited [2];
     logic [13:0] poor_count [ZONES];
     logic [13:0] zone_poor [ZONES];
     logic [1:0]  poor_add;
@@ -172,7 +175,7 @@ module out_fmt (
                        || (pair_in && between_blocks)
                        || emit
                        || divider_busy
-                       || (capture_pending && (zone_state == ZONE_FILL))
+                       || poor_capture
                        || queue_push;
 
     clock_gate u_store_gate (
@@ -277,31 +280,36 @@ module out_fmt (
     end
 
     // Decode the block events
-    assign block_end   = stage2_valid && stage2_last && stage2_last_line;
-    assign fill_start  = stage2_valid && stage2_first && stage2_last_line && (zone_state == ZONE_IDLE);
-    assign fill_active = fill_start || fill_line;
-    assign accumulate  = stage2_valid && fill_active && stage2_has_zone;
-    assign new_zone    = !sum_active || (stage2_zone != sum_zone);
+    assign block_end  = stage2_valid && stage2_last && stage2_last_line;
+    assign block_take = block_end && (zone_state == ZONE_IDLE);
+    assign fill_start = stage2_valid && stage2_first && stage2_last_line;
+    assign accumulate = stage2_valid && stage2_last_line && stage2_has_zone;
+    assign new_zone   = !sum_active || (stage2_zone != sum_zone);
 
-    // Count blocks and follow the last line of the block being filled
+    // Fill the bank that the zone packet does not hold
+    assign line_bank = fill_start ? !zone_bank : fill_bank;
+
+    // Count blocks and hand a taken block's bank to the sender
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            block_number    <= '0;
-            zone_block      <= '0;
-            fill_line       <= 1'b0;
-            flush_pending   <= 1'b0;
-            capture_pending <= 1'b0;
+            block_number <= '0;
+            zone_block   <= '0;
+            fill_bank    <= 1'b0;
+            zone_bank    <= 1'b0;
+            block_done   <= 1'b0;
+            poor_capture <= 1'b0;
         end else begin
-            flush_pending   <= stage2_valid && fill_active && stage2_last;
-            capture_pending <= block_end;
+            block_done   <= block_end;
+            poor_capture <= block_take;
             if (block_end) begin
                 block_number <= block_number + 12'd1;
             end
             if (fill_start) begin
-                zone_block <= block_number;
+                fill_bank <= line_bank;
             end
-            if (stage2_valid) begin
-                fill_line <= fill_active && !stage2_last;
+            if (block_take) begin
+                zone_block <= block_number;
+                zone_bank  <= line_bank;
             end
         end
     end
@@ -323,7 +331,7 @@ module out_fmt (
                 sum_total <= sum_total + 29'(stage2_sum);
                 sum_pairs <= sum_pairs + 10'd1;
             end
-        end else if (flush_pending) begin
+        end else if (block_done) begin
             sum_active <= 1'b0;
         end
     end
@@ -331,16 +339,17 @@ module out_fmt (
     // Mark the zones that the last line reached
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            zone_visited <= '0;
-        end else if (fill_start) begin
-            zone_visited <= ZONES'(stage2_has_zone) << stage2_zone;
-        end else if (accumulate) begin
-            zone_visited[stage2_zone] <= 1'b1;
+            zone_visited[0] <= '0;
+            zone_visited[1] <= '0;
+        end else if (fill_start || accumulate) begin
+            zone_visited[line_bank] <= (fill_start ? '0 : zone_visited[line_bank])
+                                     | (ZONES'(stage2_has_zone) << stage2_zone);
         end
     end
 
     // Pass a finished zone sum to the divider
-    assign emit = (accumulate && new_zone && sum_active) || (flush_pending && sum_active);
+    // No sum is open at a fill start, so fill_bank is the bank of every sum.
+    assign emit = (accumulate && new_zone && sum_active) || (block_done && sum_active);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -352,11 +361,13 @@ module out_fmt (
 
     always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
+            divider_bank[0]      <= 1'b0;
             divider_zone[0]      <= '0;
             divider_pairs[0]     <= '0;
             divider_remainder[0] <= '0;
             divider_bits[0]      <= '0;
         end else if (emit) begin
+            divider_bank[0]      <= fill_bank;
             divider_zone[0]      <= sum_zone;
             divider_pairs[0]     <= sum_pairs;
             divider_remainder[0] <= sum_total[28:20];
@@ -405,6 +416,7 @@ module out_fmt (
     always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int stage = 1; stage < DIVIDER_STAGES; stage++) begin
+                divider_bank[stage]      <= 1'b0;
                 divider_zone[stage]      <= '0;
                 divider_pairs[stage]     <= '0;
                 divider_remainder[stage] <= '0;
@@ -413,6 +425,7 @@ module out_fmt (
         end else begin
             for (int stage = 1; stage < DIVIDER_STAGES; stage++) begin
                 if (divider_valid[stage-1]) begin
+                    divider_bank[stage]      <= divider_bank[stage-1];
                     divider_zone[stage]      <= divider_zone[stage-1];
                     divider_pairs[stage]     <= divider_pairs[stage-1];
                     divider_remainder[stage] <= step_remainder[stage-1];
@@ -423,20 +436,24 @@ module out_fmt (
     end
 
     always_comb begin
-        divider_busy = 1'b0;
+        divider_busy  = 1'b0;
+        bank_draining = 1'b0;
         for (int stage = 0; stage < DIVIDER_STAGES; stage++) begin
-            divider_busy = divider_busy || divider_valid[stage];
+            divider_busy  = divider_busy || divider_valid[stage];
+            bank_draining = bank_draining || (divider_valid[stage] && (divider_bank[stage] == zone_bank));
         end
     end
 
-    // Store each zone mean
+    // Store each zone mean in its bank
     always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int z = 0; z < ZONES; z++) begin
-                zone_mean[z] <= '0;
+            for (int bank = 0; bank < 2; bank++) begin
+                for (int z = 0; z < ZONES; z++) begin
+                    zone_mean[bank][z] <= '0;
+                end
             end
         end else if (divider_valid[DIVIDER_STAGES-1]) begin
-            zone_mean[divider_zone[DIVIDER_STAGES-1]] <= step_bits[DIVIDER_STAGES-1];
+            zone_mean[divider_bank[DIVIDER_STAGES-1]][divider_zone[DIVIDER_STAGES-1]] <= step_bits[DIVIDER_STAGES-1];
         end
     end
 
@@ -457,41 +474,41 @@ module out_fmt (
         end else begin
             for (int z = 0; z < ZONES; z++) begin
                 if (poor_increment && (stage2_zone == 5'(z))) begin
-                    poor_count[z] <= capture_pending ? 14'(poor_add) : poor_next;
-                end else if (capture_pending) begin
+                    poor_count[z] <= block_done ? 14'(poor_add) : poor_next;
+                end else if (block_done) begin
                     poor_count[z] <= '0;
                 end
             end
         end
     end
 
+    // The counts need no second bank, because only a taken block loads them
+    // and the packet before it has been sent by then.
     always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int z = 0; z < ZONES; z++) begin
                 zone_poor[z] <= '0;
             end
-        end else if (capture_pending && (zone_state == ZONE_FILL)) begin
+        end else if (poor_capture) begin
             zone_poor <= poor_count;
         end
     end
 
     // Track the zone packet
-    // A block whose last line starts while the previous packet still waits
-    // or is being sent gets no packet, because its results have nowhere to go.
-    assign means_ready = (zone_state == ZONE_FILL) && fill_done && !divider_busy;
+    // A packet is pending from its block end, when the block's last pair
+    // leaves stage 2, until its last word is sent. A block that ends while
+    // the packet before it is pending gets no packet. The last line of every
+    // block is summed into the bank that the pending packet does not hold,
+    // and whether the block gets a packet is decided at its end. Its means
+    // are ready once no sum of its bank is left in the divider.
+    assign means_ready = (zone_state == ZONE_DIVIDE) && !block_done && !bank_draining;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             zone_state <= ZONE_IDLE;
-            fill_done  <= 1'b0;
         end else begin
-            if (flush_pending && (zone_state == ZONE_FILL)) begin
-                fill_done <= 1'b1;
-            end else if (means_ready) begin
-                fill_done <= 1'b0;
-            end
-            if (fill_start) begin
-                zone_state <= ZONE_FILL;
+            if (block_take) begin
+                zone_state <= ZONE_DIVIDE;
             end else if (means_ready) begin
                 zone_state <= ZONE_PENDING;
             end else if (zone_packet_start) begin
@@ -641,8 +658,8 @@ module out_fmt (
     always_comb begin
         if (zone_item[5]) begin
             zone_word = 16'(zone_poor[zone_item[4:0]]);
-        end else if (zone_visited[zone_item[4:0]]) begin
-            zone_word = zone_mean[zone_item[4:0]];
+        end else if (zone_visited[zone_bank][zone_item[4:0]]) begin
+            zone_word = zone_mean[zone_bank][zone_item[4:0]];
         end else begin
             zone_word = '0;
         end
@@ -703,8 +720,7 @@ module out_fmt (
                || rec_pending
                || stage1_valid
                || stage2_valid
-               || flush_pending
-               || capture_pending
+               || block_done
                || divider_busy
                || (queue_count != 4'd0)
                || (send_state != SEND_IDLE)
