@@ -24,8 +24,13 @@ READBACK_QUEUE_LIMIT = 6
 
 # Latency from the trigger word to a packet waiting at the port, in ns
 READBACK_LATENCY = 30 * CLK_NS
-ZONE_LATENCY = 60 * CLK_NS
+ZONE_LATENCY = 40 * CLK_NS
 RECORD_LATENCY = 600 * CLK_NS
+
+# Zone packet length in words, and how many stim words before a block end
+# another packet can still delay that block's zone packet
+ZONE_WORDS = 65
+ZONE_NEAR = 1000
 
 
 class CaseError(Exception):
@@ -248,6 +253,43 @@ def mask_field(lines, base, spots):
 
 # Output port budget
 
+def zone_rule(chip):
+    """Drop the zone packets of blocks that end before the packet ahead is sent.
+
+    A block whose last line ends while the zone packet before it still waits
+    or is being sent gets none. The model gives every block a packet, so the
+    rule is applied here to the time between the two block ends. The block
+    gets no packet when that time falls short of the packet's 65 words by
+    more than ZONE_LATENCY, which allows for the formatter's own delays. It
+    gets one when the time exceeds the words and ZONE_LATENCY together, with
+    the readbacks and the record packet that can go first. A block end
+    between the two is refused, because its packet would rest on the
+    formatter's timing."""
+    sending = ZONE_WORDS * WORD_NS
+    dropped = []
+    ahead = None
+    for kind, index, packet in chip.events:
+        if kind != "zone":
+            continue
+        if ahead is not None and not any(ahead < reset <= index for reset in chip.resets):
+            distance = (index - ahead) * PIX_NS
+            near = [(other_kind, len(other) + 1) for other_kind, other_index, other in chip.events
+                    if other_kind != "zone" and ahead - ZONE_NEAR <= other_index <= index]
+            readbacks = sum(words for other_kind, words in near if other_kind == "readback")
+            record = max([words for other_kind, words in near if other_kind == "record"], default=0)
+            if distance < sending - ZONE_LATENCY:
+                dropped.append(packet)
+                continue
+            if distance <= sending + ZONE_LATENCY + (readbacks + record) * WORD_NS:
+                raise CaseError(f"block end at {index} is too close to the zone packet ahead "
+                                "to tell whether it gets one")
+        ahead = index
+    chip.events = [event for event in chip.events
+                   if not any(event[2] is packet for packet in dropped)]
+    chip.zone_packets = [packet for packet in chip.zone_packets
+                         if not any(packet is other for other in dropped)]
+
+
 def port_check(chip):
     """Schedule the output port with nominal latencies.
 
@@ -332,6 +374,7 @@ def write_hex(path, words, digits, end):
 def finish(name, stim, max_runs, expect=None, root=CASES):
     check_guard(stim.words)
     chip = model.Chip(max_runs=max_runs).run(stim.words)
+    zone_rule(chip)
     drained = port_check(chip)
     if len(stim) < drained + 200:
         stim.idle(drained + 200 - len(stim))
@@ -465,6 +508,12 @@ def exact_start(values, threshold, form_k=None):
     registers = [threshold] if form_k is None else [threshold, form_k]
     stim.reg(model.REG_THRESHOLD, registers)
     return stim, palette
+
+
+def load_linear(stim):
+    """Load unit gains and a log table of W = T, so that W = 16 x."""
+    stim.cal(0, [(0, 0, 4096, 4096)] * PAIRS)
+    stim.log(0, [(256 * i, 256) for i in range(256)])
 
 
 def exact_case(targets, lines, base=32768):
@@ -1158,6 +1207,51 @@ def case_highlabels(max_runs):
                          check_targets(targets, lines, RANGE_PAIRS))
 
 
+# Zone packets of short blocks
+
+def case_shortblocks(max_runs):
+    # Follow each block of 64-pair lines with one of seven one-pair lines
+    # and a longer last line, which starts while the zone packet ahead is on
+    # its way. A last line of 132 pairs or more ends after that packet, so
+    # its block gets a packet. One of 40 pairs ends while the packet is sent,
+    # and a last line of one pair while it still waits, so those get none.
+    rng = random.Random(11)
+    stim = Stim()
+    stim.reset()
+    stim.wait_ready()
+    load_linear(stim)
+
+    # Keep zone 1 below a weight of 256, where windows are poor at the reset
+    # FORM_K
+    def row(pairs):
+        return [rng.randrange(16) if 32 <= c < 64 else rng.randrange(4096)
+                for c in range(2 * pairs)]
+
+    last_lines = [(132, True), (40, False), (156, True), (1, False),
+                  (200, True), (260, True), (330, True), (420, True)]
+    for pairs, _ in last_lines:
+        for _ in range(8):
+            stim.line(row(64))
+        for _ in range(7):
+            stim.line(row(1))
+        stim.line(row(pairs))
+    for _ in range(8):
+        stim.line(row(64))
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_LINE_COUNT, model.REG_LINE_CYCLES_MAX])
+
+    def expect(chip):
+        blocks = [packet[0] & 0xFFF for packet in chip.zone_packets]
+        sent = []
+        for number, (_, packet) in enumerate(last_lines):
+            sent += [2 * number, 2 * number + 1] if packet else [2 * number]
+        sent.append(2 * len(last_lines))
+        require(blocks == sent, f"zone packets of blocks {blocks}")
+        require(any(any(packet[33:]) for packet in chip.zone_packets[1:2]),
+                "no poor window in block 1")
+    return stim, combine(expect, limit_runs(12))
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "merges": case_merges,
@@ -1178,6 +1272,7 @@ CASE_BUILDERS = {
 
 EXTRA_BUILDERS = {
     "highlabels": case_highlabels,
+    "shortblocks": case_shortblocks,
 }
 
 

@@ -186,3 +186,38 @@ def test_range_blocks_connect_only_group_and_bar():
         group, bar = lines[5], lines[6]
         (left, right), = bar
         assert all(left <= a and b <= right for a, b in group)
+
+
+def block_ends(pairs):
+    """Chip that has run two blocks whose last lines have the given lengths."""
+    stim = gen_cases.Stim()
+    stim.reset()
+    stim.wait_ready()
+    for _ in range(8):
+        stim.line([0] * 128)
+    for _ in range(7):
+        stim.line([0] * 2)
+    stim.line([0] * (2 * pairs))
+    return model.Chip().run(stim.words)
+
+
+def test_zone_rule_drops_a_block_that_ends_while_the_packet_ahead_is_sent():
+    chip = block_ends(40)
+    gen_cases.zone_rule(chip)
+    assert [packet[0] for packet in chip.zone_packets] == [0x1000]
+    assert [event[0] for event in chip.events] == ["zone"]
+
+
+def test_zone_rule_keeps_a_block_that_ends_after_the_packet_ahead():
+    chip = block_ends(132)
+    gen_cases.zone_rule(chip)
+    assert [packet[0] for packet in chip.zone_packets] == [0x1000, 0x1001]
+
+
+def test_zone_rule_refuses_a_block_end_near_the_end_of_the_packet_ahead():
+    chip = block_ends(100)
+    try:
+        gen_cases.zone_rule(chip)
+    except gen_cases.CaseError:
+        return
+    raise AssertionError("block end at 100 pairs was not refused")
