@@ -110,6 +110,9 @@ cases-current:
 	@rm -rf build/extra_cases_check
 	python3 model/gen_cases.py --extra --out build/extra_cases_check > build/extra_cases_check.log
 	diff -r build/extra_cases_check tests/extra_cases --exclude=README.rst
+	@rm -rf build/wide_cases_check
+	python3 model/gen_cases.py --wide --out build/wide_cases_check > build/wide_cases_check.log
+	diff -r build/wide_cases_check tests/wide_cases --exclude=README.rst
 
 # Landing checks, as CI runs them
 .PHONY: check

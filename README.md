@@ -189,7 +189,7 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 | `make release-note` | Fills the release note's tables of views, checksums, verdict and open items |
 | `make filled-def` | The final DEF with the GDS's fill as one grounded special net, for timing comparisons only |
 | `make signoff` | From a clean checkout: the routed layout, the sealed GDS and views, the timing with fill, then the whole sign-off run and the project's own checks |
-| `python3 model/gen_cases.py` | Regenerates the testbench cases in `tests/cases/` (`--extra` the extra cases in `tests/extra_cases/`) |
+| `python3 model/gen_cases.py` | Regenerates the testbench cases in `tests/cases/` (`--extra` the extra cases in `tests/extra_cases/`, `--wide` the cases for 32 labeler runs in `tests/wide_cases/`) |
 
 `build/` holds every result and is never committed.
 
