@@ -137,6 +137,18 @@ top = "bwp_chip_tb"
 files = ["tb/bwp_chip_tb.sv"]
 plusargs = ["+test=labels +idle_cycles=0 +cases=tests/extra_cases +case=highlabels"]
 
+# Zone packets of blocks that start while the packet ahead is on its way
+[[extra_bench]]
+top = "bwp_chip_tb"
+files = ["tb/bwp_chip_tb.sv"]
+plusargs = ["+test=config +cases=tests/extra_cases +case=shortblocks"]
+
+# Line ends 64 to 110 core cycles apart after lines with all the runs that the labeler tracks
+[[extra_bench]]
+top = "bwp_chip_tb"
+files = ["tb/bwp_chip_tb.sv"]
+plusargs = ["+test=labels +idle_cycles=0 +cases=tests/extra_cases +case=linespacing"]
+
 # Sustained workload, over the window in which lines arrive
 [power]
 workload = "test=workload"
