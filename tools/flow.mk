@@ -205,6 +205,65 @@ memory-reads-test:
 	@grep -E '^reads: (group|unchecked|[0-9]+ cases)|^ERROR|^BENCH' $(MEMORY_DIR)/sim.log
 	@! grep -q '^BENCH FAIL' $(MEMORY_DIR)/sim.log && grep -q '^BENCH PASS' $(MEMORY_DIR)/sim.log
 
+# Chip testbench on single cases
+# Each run compiles the locked chip bench with the RTL and takes one case by
+# its plusargs. The wide runs put tb/bwp_chip_wide.sv, a chip top whose core
+# tracks 32 runs a line, in place of the chip top and take the cases made
+# for that size, and then run the 12-run line spacing case on the chip
+# itself. Every case runs even after a failure, and the target fails if
+# any run did.
+CASE_BENCH_DIR ?= build/case_bench
+CASE_BENCH_THREADS ?= 2
+WIDE_RTL_FILES := $(filter-out %/bwp_chip.sv,$(RTL_FILES)) tb/bwp_chip_wide.sv
+WIDE_CASES ?= alternate merges comb relabel lineend stopclose pressure linespacing turnover
+
+# Shell steps that run the bench on $files with $plusargs into $log, and
+# count a failed run in $failed
+CASE_BENCH_RUN = start=$$SECONDS; \
+    $(SIM_TOOL) sim -nospecify $(foreach model,$(SIM_MODELS),-v $(model)) $$files tb/bwp_chip_tb.sv \
+        --top bwp_chip_tb --threads $(CASE_BENCH_THREADS) --build-threads $(CASE_BENCH_THREADS) \
+        $$plusargs > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+        verdict=passed; \
+    else \
+        verdict=FAILED; \
+        failed=$$((failed + 1)); \
+    fi; \
+    echo "simulation: $$verdict in $$((SECONDS - start)) s, log in $$log"; \
+    grep -E '^ERROR' $$log | head -5 || true; \
+    grep -E '^BENCH' $$log || true
+
+.PHONY: short-blocks-test
+short-blocks-test:
+	@mkdir -p $(CASE_BENCH_DIR)
+	@failed=0; \
+	files="$(RTL_FILES)"; \
+	plusargs="+test=config +cases=tests/extra_cases +case=shortblocks"; \
+	log=$(CASE_BENCH_DIR)/shortblocks.log; \
+	echo "simulation: bwp_chip_tb on $(SIM_TOOL), case shortblocks of tests/extra_cases"; \
+	$(CASE_BENCH_RUN); \
+	[ $$failed -eq 0 ]
+
+.PHONY: wide-cases-test
+wide-cases-test:
+	@mkdir -p $(CASE_BENCH_DIR)
+	@failed=0; \
+	for name in $(WIDE_CASES); do \
+	    files="$(WIDE_RTL_FILES)"; \
+	    plusargs="+test=labels +idle_cycles=0 +cases=tests/wide_cases +case=$$name"; \
+	    log=$(CASE_BENCH_DIR)/wide_$$name.log; \
+	    echo "simulation: bwp_chip_tb at 32 runs on $(SIM_TOOL), case $$name of tests/wide_cases"; \
+	    $(CASE_BENCH_RUN); \
+	done; \
+	files="$(RTL_FILES)"; \
+	plusargs="+test=labels +idle_cycles=0 +cases=tests/extra_cases +case=linespacing"; \
+	log=$(CASE_BENCH_DIR)/linespacing.log; \
+	echo "simulation: bwp_chip_tb on $(SIM_TOOL), case linespacing of tests/extra_cases"; \
+	$(CASE_BENCH_RUN); \
+	echo "simulation: $$failed of $(words $(WIDE_CASES) linespacing) runs failed"; \
+	[ $$failed -eq 0 ]
+
 # Equivalence of the output formatter with its release 1.2 RTL
 # The candidate is the unit synthesized with the chip's clock gating, so
 # that the written gate of the zone tables, divider data and queue has the
