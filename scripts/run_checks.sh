@@ -43,6 +43,7 @@ step "sign-off lock, design, bench, coverage and mutants" \
     signoff_step signoff/bwp_chip.toml build/checks/signoff_bench --only lock,design,bench,coverage,mutants
 step "alarm latency from the FIFO read" make -s alarm-test
 step "memory reads behind the capture registers" make -s memory-reads-test
+step "chip bench on the wide cases at 32 labeler runs" make -s wide-cases-test
 step "equivalence of the labeler with its RTL before the flag enables" \
     make -s unit-equiv UNIT=ccl_unit UNIT_REF=df3a82d
 step "equivalence of the FIFO with its release 1.2 RTL" make -s equiv-fifo
