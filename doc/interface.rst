@@ -502,12 +502,15 @@ sent in request order, and zone packets in block order. Records of
 components that close at different lines are sent in that order. The order
 of records of components that close at the same line is free.
 
-A zone packet is pending from the end of its block's last line until its
-words are sent. A block of full lines lasts far longer than a zone packet,
-so at most one zone packet waits. A block whose last line ends while the
-zone packet before it still waits or is being sent, which only very short
-lines can cause, gets no zone packet, and the gap shows in the block numbers
-of the headers. Up to eight readbacks wait while the port is busy. A request
+A block's last line ends, for its zone packet, 19 core cycles after the
+line's last pair is read from the pixel FIFO, when that pair has reached the
+zone sums. The zone packet is pending from then until its words are sent.
+It can be sent once its means are ready, 8 cycles later, so records of
+components that close at that line may go first. A block of full lines
+lasts far longer than a zone packet, so at most one zone packet waits. A
+block whose last line ends, at that point, while the zone packet before it
+is still pending, which only very short lines can cause, gets no zone
+packet, and the gap shows in the block numbers of the headers. Up to eight readbacks wait while the port is busy. A request
 that finds eight waiting is dropped and sets ``STATUS[1]``. A closed record
 waits in the labeler's store and keeps its label until it is sent. The
 records of at most four closing lines can wait with their own line numbers.

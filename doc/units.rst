@@ -190,7 +190,7 @@ opens the unit gates.
      - A write to that entry
    * - ``out_fmt``
      - ``u_store_gate``
-     - ``zone_mean``, ``zone_poor``, ``zone_start``, ``zone_start_active``,
+     - ``zone_mean`` (both banks), ``zone_poor``, ``zone_start``, ``zone_start_active``,
        the queue and the divider's data stages
      - Any load of those registers
    * - Spare groups
