@@ -33,6 +33,13 @@ module ccl_unit #(
     localparam int COUNT_BITS = $clog2(MAX_RUNS + 1);
     localparam int SLOTS = 4;
 
+    // Largest size that flushes run by run
+    // A flush takes up to 3 cycles a run. Between line ends 64 cycles apart
+    // the engine can also owe up to 4 cycles to a combination under way at
+    // the swap and 2 cycles to each of up to six record reads, which leaves
+    // 48 cycles, or 16 runs. Larger sizes carry their records in flops.
+    localparam int FLUSH_RUNS = 16;
+
     localparam logic [1:0] OP_READBACK = 2'd3;
 
     localparam logic [2:0] ENGINE_IDLE = 3'd0;
@@ -83,8 +90,10 @@ module ccl_unit #(
     logic [9:0]            prev_left [MAX_RUNS];
     logic [9:0]            prev_right [MAX_RUNS];
     logic [5:0]            prev_label [MAX_RUNS];
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0]           prev_deficit [MAX_RUNS];
     logic [MAX_RUNS-1:0]   flush_needed;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                  cur_valid [MAX_RUNS];
     logic [9:0]            cur_left [MAX_RUNS];
     logic [9:0]            cur_right [MAX_RUNS];
@@ -118,15 +127,19 @@ module ccl_unit #(
     logic [63:0] prev_present;
     logic [63:0] cur_present;
     logic [63:0] closing;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] merge_pending;
     logic [5:0]  merge_into [64];
     logic [63:0] label_written;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        give_valid;
     logic [5:0]  give_label;
     logic [63:0] given;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        pending_clear;
     logic [63:0] pending_cleared;
     logic [63:0] written;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Closed records, grouped by closing line
     logic [63:0] closed;
@@ -137,6 +150,7 @@ module ccl_unit #(
     logic [1:0]  slot_tail;
     logic [1:0]  closing_slot;
     logic        close_line;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [63:0] head_members;
     logic [5:0]  head_label;
     logic        head_valid_q;
@@ -144,12 +158,19 @@ module ccl_unit #(
     logic [11:0] head_line_q;
     logic [63:0] above_head;
     logic        head_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        record_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0]  rec_label;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        take_busy;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0]  take_label;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Background engine
+    // The flush engine's own signals are unused above FLUSH_RUNS.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [2:0]            engine_state;
     logic                  engine_idle;
     logic [INDEX_BITS-1:0] flush_index;
@@ -160,11 +181,15 @@ module ccl_unit #(
     logic [5:0]            combine_label;
     logic [5:0]            combine_target;
     logic                  combine_written;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                  start_read;
     logic                  start_flush;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic                  start_combine;
     logic                  drop_combine;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                  read_done;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic                  write_done;
     logic [5:0]            op_label;
     logic [5:0]            op_merged;
@@ -172,6 +197,7 @@ module ccl_unit #(
     logic                  op_combine;
     logic [63:0]           hold;
     logic [63:0]           joined;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic                  ram_enable;
     logic                  ram_write;
     logic [5:0]            ram_address;
@@ -360,9 +386,10 @@ module ccl_unit #(
 
     // Update both run tables, or move the current line to the previous
     // The swap comes in the cycle after the tail run's merge, ahead of the
-    // next line's first merge, which follows pair 4 at the earliest. Runs of
-    // the old previous line still waiting for their flush are dropped here,
-    // which only a line shorter than about 3 x MAX_RUNS pairs can cause.
+    // next line's first merge, which follows pair 4 at the earliest. Up to
+    // FLUSH_RUNS runs, a run of the old previous line still waiting for its
+    // flush is dropped here, which only line ends less than 64 cycles apart
+    // can cause.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < MAX_RUNS; i++) begin
@@ -453,32 +480,6 @@ module ccl_unit #(
         end
     end
 
-    // Record each merged-away label and its survivor
-    assign pending_clear = give_valid && !read_done;
-    assign pending_cleared = pending_clear ? given : 64'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            merge_pending <= '0;
-        end else if (any_overlap || pending_clear) begin
-            merge_pending <= merged_away | (merge_pending & ~pending_cleared);
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int label = 0; label < 64; label++) begin
-                merge_into[label] <= '0;
-            end
-        end else begin
-            for (int label = 0; label < 64; label++) begin
-                if (merged_away[label]) begin
-                    merge_into[label] <= survivor;
-                end
-            end
-        end
-    end
-
     // Count the runs left out, saturating
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -518,231 +519,586 @@ module ccl_unit #(
         .free_count  (free_labels)
     );
 
-    // Queue the closing labels as one group per line
-    // With every slot in use, a further line's closures join the youngest
-    // group and are sent with its line number.
-    assign closing_slot = slot_valid[slot_tail] ? slot_tail - 2'd1 : slot_tail;
+    if (MAX_RUNS <= FLUSH_RUNS) begin : g_flush
 
-    always_comb begin
-        for (int label = 0; label < 64; label++) begin
-            head_members[label] = closed[label] && (closed_slot[label] == slot_head);
-        end
-    end
+        // Record each merged-away label and its survivor
+        assign pending_clear = give_valid && !read_done;
+        assign pending_cleared = pending_clear ? given : 64'd0;
 
-    assign head_label = lowest_label(head_members);
-    assign close_line = line_swap && (|closing);
-
-    // Mark the closed labels and their slots
-    // The slots are chosen by mask too, because a choice written per label
-    // becomes an enable of that label.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            closed <= '0;
-        end else if (close_line || read_done) begin
-            closed <= (closed | (close_line ? closing : 64'd0))
-                    & ~(read_done ? (64'd1 << take_label) : 64'd0);
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int label = 0; label < 64; label++) begin
-                closed_slot[label] <= '0;
-            end
-        end else if (close_line) begin
-            for (int label = 0; label < 64; label++) begin
-                closed_slot[label] <= (closed_slot[label] & ~{2{closing[label]}})
-                                    | (closing_slot & {2{closing[label]}});
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                merge_pending <= '0;
+            end else if (any_overlap || pending_clear) begin
+                merge_pending <= merged_away | (merge_pending & ~pending_cleared);
             end
         end
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int label = 0; label < 64; label++) begin
+                    merge_into[label] <= '0;
+                end
+            end else begin
+                for (int label = 0; label < 64; label++) begin
+                    if (merged_away[label]) begin
+                        merge_into[label] <= survivor;
+                    end
+                end
+            end
+        end
+
+        // Queue the closing labels as one group per line
+        // With every slot in use, a further line's closures join the youngest
+        // group and are sent with its line number.
+        assign closing_slot = slot_valid[slot_tail] ? slot_tail - 2'd1 : slot_tail;
+
+        always_comb begin
+            for (int label = 0; label < 64; label++) begin
+                head_members[label] = closed[label] && (closed_slot[label] == slot_head);
+            end
+        end
+
+        assign head_label = lowest_label(head_members);
+        assign close_line = line_swap && (|closing);
+
+        // Mark the closed labels and their slots
+        // The slots are chosen by mask too, because a choice written per label
+        // becomes an enable of that label.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                closed <= '0;
+            end else if (close_line || read_done) begin
+                closed <= (closed | (close_line ? closing : 64'd0))
+                        & ~(read_done ? (64'd1 << take_label) : 64'd0);
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int label = 0; label < 64; label++) begin
+                    closed_slot[label] <= '0;
+                end
+            end else if (close_line) begin
+                for (int label = 0; label < 64; label++) begin
+                    closed_slot[label] <= (closed_slot[label] & ~{2{closing[label]}})
+                                        | (closing_slot & {2{closing[label]}});
+                end
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    slot_valid[slot] <= 1'b0;
+                    slot_line[slot] <= '0;
+                end
+                slot_head <= '0;
+                slot_tail <= '0;
+            end else begin
+                if (close_line) begin
+                    if (!slot_valid[slot_tail]) begin
+                        slot_valid[slot_tail] <= 1'b1;
+                        slot_line[slot_tail] <= prev_line;
+                        slot_tail <= slot_tail + 2'd1;
+                    end
+                end
+                if (slot_valid[slot_head] && !(|head_members)) begin
+                    slot_valid[slot_head] <= 1'b0;
+                    slot_head <= slot_head + 2'd1;
+                end
+            end
+        end
+
+        // Offer the head record once nothing is left to combine into it
+        // Merges point to lower labels, so no pending label above the head
+        // means no record still waits to be added to it. Once made, the offer
+        // holds until the take, because the formatter registers its take a cycle
+        // after it sees the offer. After a read the offer stays low for two
+        // cycles, until the head is found again.
+        assign above_head = ({64{1'b1}} << head_label_q) << 1;
+        assign head_ready = !(|(merge_pending & above_head));
+        assign record_ready = head_valid_q && head_ready && !take_busy && !read_done;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                head_valid_q <= 1'b0;
+                head_label_q <= '0;
+                head_line_q <= '0;
+                rec_pending <= 1'b0;
+                rec_label <= '0;
+                rec_line <= '0;
+                take_busy <= 1'b0;
+                take_label <= '0;
+            end else begin
+                head_valid_q <= slot_valid[slot_head] && (|head_members) && !read_done;
+                head_label_q <= head_label;
+                head_line_q <= slot_line[slot_head];
+                rec_pending <= (rec_pending || record_ready) && !rec_take;
+                rec_label <= head_label_q;
+                rec_line <= head_line_q;
+                if (rec_take && rec_pending) begin
+                    take_busy <= 1'b1;
+                    take_label <= rec_label;
+                end else if (read_done) begin
+                    take_busy <= 1'b0;
+                end
+            end
+        end
+
+        // Choose the next background step
+        // A record read goes first, then the flush of the previous line, whose
+        // table is replaced at the next line end, then the combinations.
+        always_comb begin
+            flush_index = '0;
+            for (int i = MAX_RUNS - 1; i >= 0; i--) begin
+                if (flush_needed[i]) begin
+                    flush_index = INDEX_BITS'(i);
+                end
+            end
+        end
+
+        assign flush_label = prev_label[flush_index];
+        assign flush_written = label_written[flush_label];
+        assign flush_area = {1'b0, prev_right[flush_index]} - {1'b0, prev_left[flush_index]} + 11'd1;
+        assign fresh_record = {prev_deficit[flush_index], 3'd0, flush_area, prev_line,
+                               prev_right[flush_index], prev_left[flush_index]};
+
+        assign combine_label = highest_label(merge_pending);
+        assign combine_target = merge_into[combine_label];
+        assign combine_written = label_written[combine_label];
+
+        assign engine_idle = (engine_state == ENGINE_IDLE);
+        assign start_read = engine_idle && take_busy;
+        assign start_flush = engine_idle && !take_busy && (|flush_needed);
+        assign start_combine = engine_idle && !take_busy && !(|flush_needed) && (|merge_pending);
+        assign drop_combine = start_combine && !combine_written;
+        assign read_done = (engine_state == ENGINE_READ);
+        assign write_done = (engine_state == ENGINE_WRITE);
+
+        // Return a label once its record is sent or combined
+        assign give_valid = read_done || (write_done && op_combine) || drop_combine;
+        assign give_label = read_done ? take_label : (write_done ? op_merged : combine_label);
+        assign given = give_valid ? (64'd1 << give_label) : 64'd0;
+
+        // Step the engine
+        // A flush reads and rewrites the label's record, or writes a new one.
+        // A combination reads the merged record into hold, then the survivor's,
+        // and writes their sum, or a copy where the survivor has none yet.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                engine_state <= ENGINE_IDLE;
+                op_label <= '0;
+                op_merged <= '0;
+                op_join <= 1'b0;
+                op_combine <= 1'b0;
+                hold <= '0;
+                rec_valid <= 1'b0;
+            end else begin
+                rec_valid <= read_done;
+                case (engine_state)
+                    ENGINE_IDLE: begin
+                        if (start_read) begin
+                            engine_state <= ENGINE_READ;
+                        end else if (start_flush) begin
+                            hold <= fresh_record;
+                            op_label <= flush_label;
+                            op_join <= flush_written;
+                            op_combine <= 1'b0;
+                            engine_state <= flush_written ? ENGINE_FETCH : ENGINE_WRITE;
+                        end else if (start_combine && combine_written) begin
+                            op_label <= combine_target;
+                            op_merged <= combine_label;
+                            op_join <= label_written[combine_target];
+                            op_combine <= 1'b1;
+                            engine_state <= ENGINE_SECOND;
+                        end
+                    end
+                    ENGINE_READ: begin
+                        engine_state <= ENGINE_IDLE;
+                    end
+                    ENGINE_FETCH: begin
+                        engine_state <= ENGINE_WRITE;
+                    end
+                    ENGINE_SECOND: begin
+                        engine_state <= ENGINE_HOLD;
+                    end
+                    ENGINE_HOLD: begin
+                        hold <= read_q;
+                        engine_state <= ENGINE_WRITE;
+                    end
+                    default: begin
+                        engine_state <= ENGINE_IDLE;
+                    end
+                endcase
+            end
+        end
+
+        // Mark labels whose record holds data
+        assign written = write_done ? (64'd1 << op_label) : 64'd0;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                label_written <= '0;
+            end else if (write_done || give_valid) begin
+                label_written <= written | (label_written & ~given);
+            end
+        end
+
+        ccl_record_combine u_combine (
+            .record_a    (hold),
+            .record_b    (read_q),
+            .line_number (line_number),
+            .joined      (joined)
+        );
+
+        // Drive the record store
+        assign ram_enable = start_read
+                         || (start_flush && flush_written)
+                         || (start_combine && combine_written)
+                         || (engine_state == ENGINE_SECOND && op_join)
+                         || write_done;
+        assign ram_write = write_done;
+
+        always_comb begin
+            if (write_done || engine_state == ENGINE_SECOND) begin
+                ram_address = op_label;
+            end else if (start_read) begin
+                ram_address = take_label;
+            end else if (start_flush) begin
+                ram_address = flush_label;
+            end else begin
+                ram_address = combine_label;
+            end
+        end
+
+        assign ram_write_data = op_join ? joined : hold;
+
+        // Keep the clock while any beat, stage, record or background step is held
+        assign busy = in_valid
+                   || tail_pending
+                   || comp_run
+                   || comp_end_of_line
+                   || comp_readback
+                   || line_swap
+                   || rb_valid
+                   || rec_valid
+                   || !engine_idle
+                   || (|flush_needed)
+                   || (|merge_pending)
+                   || (|closed);
+
+`ifndef SYNTHESIS
+        // Check that no flush is left when the tables swap
+        // Line ends 64 cycles apart leave time for every flush up to
+        // FLUSH_RUNS runs. Closer line ends may drop runs, as specified.
+        int unsigned         swap_cycles;
+        logic [MAX_RUNS-1:0] flush_lost;
+
+        assign flush_lost = flush_needed & ~(start_flush ? (MAX_RUNS'(1) << flush_index) : '0);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                swap_cycles <= 0;
+            end else begin
+                if (line_swap && swap_cycles >= 63 && (|flush_lost)) begin
+                    $error("ccl_unit: %0d runs still wait for their flush at a line swap %0d cycles after the last",
+                           $countones(flush_lost), swap_cycles + 1);
+                end
+                if (line_swap) begin
+                    swap_cycles <= 0;
+                end else if (swap_cycles < 1000) begin
+                    swap_cycles <= swap_cycles + 1;
+                end
+            end
+        end
+`endif
+
+    end else begin : g_carry
+
+        // Records carried by the labels, and the closed records queued in
+        // the component memory by slot
+        localparam int QUEUE_SLOTS = 64;
+
+        logic [63:0] carry [64];
+        logic [10:0] run_area;
+        logic [9:0]  joined_left;
+        logic [9:0]  joined_right;
+        logic [11:0] joined_age;
+        logic [20:0] area_total;
+        logic [24:0] deficit_total;
+        logic [13:0] joined_area;
+        logic [17:0] joined_deficit;
+        logic [63:0] joined_record;
+
+        logic [SLOTS-1:0] slot_closed;
+        logic [SLOTS-1:0] slot_waiting;
+        logic [6:0]       slot_records [SLOTS];
+        logic [1:0]       store_slot;
+        logic [63:0]      store_members;
+        logic [5:0]       pick_label;
+        logic             pick;
+        logic             store_valid;
+        logic [5:0]       store_label;
+        logic [1:0]       store_group;
+        logic             store_write;
+        logic [6:0]       queue_count;
+        logic [5:0]       queue_head;
+        logic [5:0]       queue_tail;
+        logic [63:0]      released;
+
+        // Join the run with the records of every merged label
+        // All merged labels are added in the merge cycle, so a merged-away
+        // label holds nothing afterwards and is freed at once. The first
+        // line is compared by age against the current line, modulo 4,096.
+        assign run_area = {1'b0, comp_right} - {1'b0, comp_left} + 11'd1;
+
+        always_comb begin
+            logic [9:0]  left_node [128];
+            logic [9:0]  right_node [128];
+            logic [11:0] age_node [128];
+            logic [20:0] area_node [128];
+            logic [24:0] deficit_node [128];
+
+            left_node[0] = '0;
+            right_node[0] = '0;
+            age_node[0] = '0;
+            area_node[0] = '0;
+            deficit_node[0] = '0;
+            for (int label = 0; label < 64; label++) begin
+                left_node[64 + label] = merged_set[label] ? carry[label][9:0] : 10'h3FF;
+                right_node[64 + label] = merged_set[label] ? carry[label][19:10] : 10'd0;
+                age_node[64 + label] = merged_set[label] ? line_number - carry[label][31:20] : 12'd0;
+                area_node[64 + label] = merged_set[label] ? 21'(carry[label][45:32]) : 21'd0;
+                deficit_node[64 + label] = merged_set[label] ? 25'(carry[label][63:46]) : 25'd0;
+            end
+            for (int node = 63; node >= 1; node--) begin
+                left_node[node] = (left_node[2 * node] < left_node[2 * node + 1])
+                                ? left_node[2 * node] : left_node[2 * node + 1];
+                right_node[node] = (right_node[2 * node] > right_node[2 * node + 1])
+                                 ? right_node[2 * node] : right_node[2 * node + 1];
+                age_node[node] = (age_node[2 * node] > age_node[2 * node + 1])
+                               ? age_node[2 * node] : age_node[2 * node + 1];
+                area_node[node] = area_node[2 * node] + area_node[2 * node + 1];
+                deficit_node[node] = deficit_node[2 * node] + deficit_node[2 * node + 1];
+            end
+            joined_left = (left_node[1] < comp_left) ? left_node[1] : comp_left;
+            joined_right = (right_node[1] > comp_right) ? right_node[1] : comp_right;
+            joined_age = age_node[1];
+            area_total = area_node[1] + 21'(run_area);
+            deficit_total = deficit_node[1] + 25'(comp_deficit);
+        end
+
+        assign joined_area = (area_total > 21'h3FFF) ? 14'h3FFF : area_total[13:0];
+        assign joined_deficit = (deficit_total > 25'h3FFFF) ? 18'h3FFFF : deficit_total[17:0];
+        assign joined_record = {joined_deficit, joined_area, line_number - joined_age,
+                                joined_right, joined_left};
+
+        // Keep the joined record under the run's label
+        // The words take no reset, because a word is written when its label
+        // is taken and read only while the label is held.
+        always_ff @(posedge clk) begin
+            if (run_created) begin
+                carry[new_label] <= joined_record;
+            end
+        end
+
+        // Queue the closing labels as one group per line
+        // With every slot in use, a further line's closures join the youngest
+        // group and are sent with its line number.
+        assign closing_slot = slot_valid[slot_tail] ? slot_tail - 2'd1 : slot_tail;
+        assign close_line = line_swap && (|closing);
+
+        always_comb begin
             for (int slot = 0; slot < SLOTS; slot++) begin
-                slot_valid[slot] <= 1'b0;
-                slot_line[slot] <= '0;
+                slot_closed[slot] = 1'b0;
+                for (int label = 0; label < 64; label++) begin
+                    slot_closed[slot] = slot_closed[slot] || (closed[label] && (closed_slot[label] == 2'(slot)));
+                end
+                slot_waiting[slot] = slot_closed[slot] || (store_valid && (store_group == 2'(slot)));
             end
-            slot_head <= '0;
-            slot_tail <= '0;
-        end else begin
-            if (close_line) begin
-                if (!slot_valid[slot_tail]) begin
+        end
+
+        // Store the oldest group's closed labels first
+        // Only the youngest group gains labels, so the queue holds the
+        // groups in order.
+        always_comb begin
+            store_slot = slot_head;
+            for (int step = SLOTS - 1; step >= 0; step--) begin
+                if (slot_closed[slot_head + 2'(step)]) begin
+                    store_slot = slot_head + 2'(step);
+                end
+            end
+            for (int label = 0; label < 64; label++) begin
+                store_members[label] = closed[label] && (closed_slot[label] == store_slot);
+            end
+        end
+
+        assign pick_label = lowest_label(store_members);
+        assign pick = (|store_members) && (!store_valid || store_write)
+                   && ({1'b0, queue_count} + {7'd0, store_valid} < 8'(QUEUE_SLOTS));
+        assign store_write = store_valid && !start_read;
+
+        // Mark the closed labels and their slots
+        // A closed label keeps its record and its label until the record
+        // has a place in the queue. With the queue full, new runs can so
+        // run out of labels.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                closed <= '0;
+            end else if (close_line || pick) begin
+                closed <= (closed | (close_line ? closing : 64'd0))
+                        & ~(pick ? (64'd1 << pick_label) : 64'd0);
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int label = 0; label < 64; label++) begin
+                    closed_slot[label] <= '0;
+                end
+            end else if (close_line) begin
+                for (int label = 0; label < 64; label++) begin
+                    closed_slot[label] <= (closed_slot[label] & ~{2{closing[label]}})
+                                        | (closing_slot & {2{closing[label]}});
+                end
+            end
+        end
+
+        // Open and retire the slots
+        // A slot retires once its records are sent and no label of it waits.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    slot_valid[slot] <= 1'b0;
+                    slot_line[slot] <= '0;
+                    slot_records[slot] <= '0;
+                end
+                slot_head <= '0;
+                slot_tail <= '0;
+            end else begin
+                if (close_line && !slot_valid[slot_tail]) begin
                     slot_valid[slot_tail] <= 1'b1;
                     slot_line[slot_tail] <= prev_line;
                     slot_tail <= slot_tail + 2'd1;
                 end
-            end
-            if (slot_valid[slot_head] && !(|head_members)) begin
-                slot_valid[slot_head] <= 1'b0;
-                slot_head <= slot_head + 2'd1;
-            end
-        end
-    end
-
-    // Offer the head record once nothing is left to combine into it
-    // Merges point to lower labels, so no pending label above the head
-    // means no record still waits to be added to it. Once made, the offer
-    // holds until the take, because the formatter registers its take a cycle
-    // after it sees the offer. After a read the offer stays low for two
-    // cycles, until the head is found again.
-    assign above_head = ({64{1'b1}} << head_label_q) << 1;
-    assign head_ready = !(|(merge_pending & above_head));
-    assign record_ready = head_valid_q && head_ready && !take_busy && !read_done;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            head_valid_q <= 1'b0;
-            head_label_q <= '0;
-            head_line_q <= '0;
-            rec_pending <= 1'b0;
-            rec_label <= '0;
-            rec_line <= '0;
-            take_busy <= 1'b0;
-            take_label <= '0;
-        end else begin
-            head_valid_q <= slot_valid[slot_head] && (|head_members) && !read_done;
-            head_label_q <= head_label;
-            head_line_q <= slot_line[slot_head];
-            rec_pending <= (rec_pending || record_ready) && !rec_take;
-            rec_label <= head_label_q;
-            rec_line <= head_line_q;
-            if (rec_take && rec_pending) begin
-                take_busy <= 1'b1;
-                take_label <= rec_label;
-            end else if (read_done) begin
-                take_busy <= 1'b0;
-            end
-        end
-    end
-
-    // Choose the next background step
-    // A record read goes first, then the flush of the previous line, whose
-    // table is replaced at the next line end, then the combinations.
-    always_comb begin
-        flush_index = '0;
-        for (int i = MAX_RUNS - 1; i >= 0; i--) begin
-            if (flush_needed[i]) begin
-                flush_index = INDEX_BITS'(i);
-            end
-        end
-    end
-
-    assign flush_label = prev_label[flush_index];
-    assign flush_written = label_written[flush_label];
-    assign flush_area = {1'b0, prev_right[flush_index]} - {1'b0, prev_left[flush_index]} + 11'd1;
-    assign fresh_record = {prev_deficit[flush_index], 3'd0, flush_area, prev_line,
-                           prev_right[flush_index], prev_left[flush_index]};
-
-    assign combine_label = highest_label(merge_pending);
-    assign combine_target = merge_into[combine_label];
-    assign combine_written = label_written[combine_label];
-
-    assign engine_idle = (engine_state == ENGINE_IDLE);
-    assign start_read = engine_idle && take_busy;
-    assign start_flush = engine_idle && !take_busy && (|flush_needed);
-    assign start_combine = engine_idle && !take_busy && !(|flush_needed) && (|merge_pending);
-    assign drop_combine = start_combine && !combine_written;
-    assign read_done = (engine_state == ENGINE_READ);
-    assign write_done = (engine_state == ENGINE_WRITE);
-
-    // Return a label once its record is sent or combined
-    assign give_valid = read_done || (write_done && op_combine) || drop_combine;
-    assign give_label = read_done ? take_label : (write_done ? op_merged : combine_label);
-    assign given = give_valid ? (64'd1 << give_label) : 64'd0;
-
-    // Step the engine
-    // A flush reads and rewrites the label's record, or writes a new one.
-    // A combination reads the merged record into hold, then the survivor's,
-    // and writes their sum, or a copy where the survivor has none yet.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            engine_state <= ENGINE_IDLE;
-            op_label <= '0;
-            op_merged <= '0;
-            op_join <= 1'b0;
-            op_combine <= 1'b0;
-            hold <= '0;
-            rec_valid <= 1'b0;
-        end else begin
-            rec_valid <= read_done;
-            case (engine_state)
-                ENGINE_IDLE: begin
-                    if (start_read) begin
-                        engine_state <= ENGINE_READ;
-                    end else if (start_flush) begin
-                        hold <= fresh_record;
-                        op_label <= flush_label;
-                        op_join <= flush_written;
-                        op_combine <= 1'b0;
-                        engine_state <= flush_written ? ENGINE_FETCH : ENGINE_WRITE;
-                    end else if (start_combine && combine_written) begin
-                        op_label <= combine_target;
-                        op_merged <= combine_label;
-                        op_join <= label_written[combine_target];
-                        op_combine <= 1'b1;
-                        engine_state <= ENGINE_SECOND;
+                if (slot_valid[slot_head] && (slot_records[slot_head] == 7'd0) && !slot_waiting[slot_head]) begin
+                    slot_valid[slot_head] <= 1'b0;
+                    slot_head <= slot_head + 2'd1;
+                end
+                for (int slot = 0; slot < SLOTS; slot++) begin
+                    if (store_write && (store_group == 2'(slot)) && !(start_read && (slot_head == 2'(slot)))) begin
+                        slot_records[slot] <= slot_records[slot] + 7'd1;
+                    end else if (start_read && (slot_head == 2'(slot)) && !(store_write && (store_group == 2'(slot)))) begin
+                        slot_records[slot] <= slot_records[slot] - 7'd1;
                     end
                 end
-                ENGINE_READ: begin
-                    engine_state <= ENGINE_IDLE;
-                end
-                ENGINE_FETCH: begin
-                    engine_state <= ENGINE_WRITE;
-                end
-                ENGINE_SECOND: begin
-                    engine_state <= ENGINE_HOLD;
-                end
-                ENGINE_HOLD: begin
-                    hold <= read_q;
-                    engine_state <= ENGINE_WRITE;
-                end
-                default: begin
-                    engine_state <= ENGINE_IDLE;
-                end
-            endcase
+            end
         end
-    end
 
-    // Mark labels whose record holds data
-    assign written = write_done ? (64'd1 << op_label) : 64'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            label_written <= '0;
-        end else if (write_done || give_valid) begin
-            label_written <= written | (label_written & ~given);
+        // Write the picked record at the queue's tail
+        // The pick is registered ahead of the write, so that the record
+        // multiplexer alone lies before the macro. A read takes the cycle
+        // first, and the write waits.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                store_valid <= 1'b0;
+                store_label <= '0;
+                store_group <= '0;
+                queue_count <= '0;
+                queue_head <= '0;
+                queue_tail <= '0;
+            end else begin
+                if (pick) begin
+                    store_valid <= 1'b1;
+                    store_label <= pick_label;
+                    store_group <= store_slot;
+                end else if (store_write) begin
+                    store_valid <= 1'b0;
+                end
+                if (store_write) begin
+                    queue_tail <= queue_tail + 6'd1;
+                end
+                if (start_read) begin
+                    queue_head <= queue_head + 6'd1;
+                end
+                if (store_write && !start_read) begin
+                    queue_count <= queue_count + 7'd1;
+                end else if (start_read && !store_write) begin
+                    queue_count <= queue_count - 7'd1;
+                end
+            end
         end
-    end
 
-    ccl_record_combine u_combine (
-        .record_a    (hold),
-        .record_b    (read_q),
-        .line_number (line_number),
-        .joined      (joined)
-    );
+        // Return merged-away and stored labels, one a cycle
+        assign give_valid = |released;
+        assign give_label = lowest_label(released);
+        assign given = give_valid ? (64'd1 << give_label) : 64'd0;
 
-    // Drive the record store
-    assign ram_enable = start_read
-                     || (start_flush && flush_written)
-                     || (start_combine && combine_written)
-                     || (engine_state == ENGINE_SECOND && op_join)
-                     || write_done;
-    assign ram_write = write_done;
-
-    always_comb begin
-        if (write_done || engine_state == ENGINE_SECOND) begin
-            ram_address = op_label;
-        end else if (start_read) begin
-            ram_address = take_label;
-        end else if (start_flush) begin
-            ram_address = flush_label;
-        end else begin
-            ram_address = combine_label;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                released <= '0;
+            end else if (run_created || store_write || give_valid) begin
+                released <= (released & ~given)
+                          | (run_created ? merged_away : 64'd0)
+                          | (store_write ? (64'd1 << store_label) : 64'd0);
+            end
         end
-    end
 
-    assign ram_write_data = op_join ? joined : hold;
+        // Offer the head slot's next record
+        // Once made, the offer holds until the take, because the formatter
+        // registers its take a cycle after it sees the offer. The offer
+        // stays low until the read is done and the head slot is found again.
+        assign record_ready = slot_valid[slot_head] && (slot_records[slot_head] != 7'd0)
+                           && !take_busy && !read_done;
+        assign start_read = take_busy && !read_done;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                rec_pending <= 1'b0;
+                rec_line <= '0;
+                take_busy <= 1'b0;
+                read_done <= 1'b0;
+                rec_valid <= 1'b0;
+            end else begin
+                rec_pending <= (rec_pending || record_ready) && !rec_take;
+                rec_line <= slot_line[slot_head];
+                if (rec_take && rec_pending) begin
+                    take_busy <= 1'b1;
+                end else if (read_done) begin
+                    take_busy <= 1'b0;
+                end
+                read_done <= start_read;
+                rec_valid <= read_done;
+            end
+        end
+
+        // Drive the record store
+        assign ram_enable = start_read || store_write;
+        assign ram_write = store_write;
+        assign ram_address = start_read ? queue_head : queue_tail;
+        assign ram_write_data = carry[store_label];
+
+        // Keep the clock while any beat, stage, record or background step is held
+        assign busy = in_valid
+                   || tail_pending
+                   || comp_run
+                   || comp_end_of_line
+                   || comp_readback
+                   || line_swap
+                   || rb_valid
+                   || rec_valid
+                   || take_busy
+                   || read_done
+                   || store_valid
+                   || (queue_count != 7'd0)
+                   || (|released)
+                   || (|closed);
+
+        // Keep the flush of the smaller sizes off
+        assign start_flush = 1'b0;
+        assign flush_index = '0;
+
+    end
 
     sram_sp_64x64 u_ccl_ram (
         .clk        (clk),
@@ -769,19 +1125,5 @@ module ccl_unit #(
     end
 
     assign rec_data = read_q;
-
-    // Keep the clock while any beat, stage, record or background step is held
-    assign busy = in_valid
-               || tail_pending
-               || comp_run
-               || comp_end_of_line
-               || comp_readback
-               || line_swap
-               || rb_valid
-               || rec_valid
-               || !engine_idle
-               || (|flush_needed)
-               || (|merge_pending)
-               || (|closed);
 
 endmodule
