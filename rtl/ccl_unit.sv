@@ -817,10 +817,20 @@ module ccl_unit #(
 
         // Records carried by the labels, and the closed records queued in
         // the component memory by slot
-        localparam int QUEUE_SLOTS = 64;
+        // The queue takes one closing line's records and the eight that a
+        // zone packet can hold back (132 cycles against 16 a record). Beyond
+        // that a closed record keeps its label until it has a place, so that
+        // a port far behind runs out of labels as at the smaller sizes.
+        localparam int QUEUE_SLOTS = MAX_RUNS + 8;
 
         logic [63:0] carry [64];
-        logic [10:0] run_area;
+        logic        join_valid;
+        logic [5:0]  join_label;
+        logic [63:0] join_set;
+        logic [9:0]  join_left;
+        logic [9:0]  join_right;
+        logic [10:0] join_area;
+        logic [17:0] join_deficit;
         logic [9:0]  joined_left;
         logic [9:0]  joined_right;
         logic [11:0] joined_age;
@@ -846,12 +856,37 @@ module ccl_unit #(
         logic [5:0]       queue_tail;
         logic [63:0]      released;
 
-        // Join the run with the records of every merged label
-        // All merged labels are added in the merge cycle, so a merged-away
-        // label holds nothing afterwards and is freed at once. The first
-        // line is compared by age against the current line, modulo 4,096.
-        assign run_area = {1'b0, comp_right} - {1'b0, comp_left} + 11'd1;
+        // Register the run and its merged labels for the join
+        // The join takes the cycle after the merge, which the tree needs. A
+        // join reads the records a cycle after the join before it wrote its
+        // own, and the tail run's join ends in the swap cycle, before the
+        // line number moves on and the closed records are stored.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                join_valid <= 1'b0;
+                join_label <= '0;
+                join_set <= '0;
+                join_left <= '0;
+                join_right <= '0;
+                join_area <= '0;
+                join_deficit <= '0;
+            end else begin
+                join_valid <= run_created;
+                if (run_created) begin
+                    join_label <= new_label;
+                    join_set <= merged_set;
+                    join_left <= comp_left;
+                    join_right <= comp_right;
+                    join_area <= {1'b0, comp_right} - {1'b0, comp_left} + 11'd1;
+                    join_deficit <= comp_deficit;
+                end
+            end
+        end
 
+        // Join the run with the records of every merged label
+        // All merged labels are added in one join, so a merged-away label
+        // holds nothing afterwards and is freed at once. The first line is
+        // compared by age against the current line, modulo 4,096.
         always_comb begin
             logic [9:0]  left_node [128];
             logic [9:0]  right_node [128];
@@ -865,11 +900,11 @@ module ccl_unit #(
             area_node[0] = '0;
             deficit_node[0] = '0;
             for (int label = 0; label < 64; label++) begin
-                left_node[64 + label] = merged_set[label] ? carry[label][9:0] : 10'h3FF;
-                right_node[64 + label] = merged_set[label] ? carry[label][19:10] : 10'd0;
-                age_node[64 + label] = merged_set[label] ? line_number - carry[label][31:20] : 12'd0;
-                area_node[64 + label] = merged_set[label] ? 21'(carry[label][45:32]) : 21'd0;
-                deficit_node[64 + label] = merged_set[label] ? 25'(carry[label][63:46]) : 25'd0;
+                left_node[64 + label] = join_set[label] ? carry[label][9:0] : 10'h3FF;
+                right_node[64 + label] = join_set[label] ? carry[label][19:10] : 10'd0;
+                age_node[64 + label] = join_set[label] ? line_number - carry[label][31:20] : 12'd0;
+                area_node[64 + label] = join_set[label] ? 21'(carry[label][45:32]) : 21'd0;
+                deficit_node[64 + label] = join_set[label] ? 25'(carry[label][63:46]) : 25'd0;
             end
             for (int node = 63; node >= 1; node--) begin
                 left_node[node] = (left_node[2 * node] < left_node[2 * node + 1])
@@ -881,11 +916,11 @@ module ccl_unit #(
                 area_node[node] = area_node[2 * node] + area_node[2 * node + 1];
                 deficit_node[node] = deficit_node[2 * node] + deficit_node[2 * node + 1];
             end
-            joined_left = (left_node[1] < comp_left) ? left_node[1] : comp_left;
-            joined_right = (right_node[1] > comp_right) ? right_node[1] : comp_right;
+            joined_left = (left_node[1] < join_left) ? left_node[1] : join_left;
+            joined_right = (right_node[1] > join_right) ? right_node[1] : join_right;
             joined_age = age_node[1];
-            area_total = area_node[1] + 21'(run_area);
-            deficit_total = deficit_node[1] + 25'(comp_deficit);
+            area_total = area_node[1] + 21'(join_area);
+            deficit_total = deficit_node[1] + 25'(join_deficit);
         end
 
         assign joined_area = (area_total > 21'h3FFF) ? 14'h3FFF : area_total[13:0];
@@ -897,8 +932,8 @@ module ccl_unit #(
         // The words take no reset, because a word is written when its label
         // is taken and read only while the label is held.
         always_ff @(posedge clk) begin
-            if (run_created) begin
-                carry[new_label] <= joined_record;
+            if (join_valid) begin
+                carry[join_label] <= joined_record;
             end
         end
 
@@ -940,8 +975,8 @@ module ccl_unit #(
 
         // Mark the closed labels and their slots
         // A closed label keeps its record and its label until the record
-        // has a place in the queue. With the queue full, new runs can so
-        // run out of labels.
+        // has a place in the queue, so with the queue full new runs can find
+        // no free label.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 closed <= '0;
@@ -1087,6 +1122,7 @@ module ccl_unit #(
                    || line_swap
                    || rb_valid
                    || rec_valid
+                   || join_valid
                    || take_busy
                    || read_done
                    || store_valid
