@@ -36,8 +36,9 @@ module ccl_unit #(
     // Largest size that flushes run by run
     // A flush takes up to 3 cycles a run. Between line ends 64 cycles apart
     // the engine can also owe up to 4 cycles to a combination under way at
-    // the swap and 2 cycles to each of up to six record reads, which leaves
-    // 48 cycles, or 16 runs. Larger sizes carry their records in flops.
+    // the swap and 2 cycles to each of up to six record reads, one per 12
+    // cycles of the port, which leaves 48 cycles, or 16 runs. Larger sizes
+    // carry their records in flops.
     localparam int FLUSH_RUNS = 16;
 
     localparam logic [1:0] OP_READBACK = 2'd3;
@@ -387,9 +388,9 @@ module ccl_unit #(
     // Update both run tables, or move the current line to the previous
     // The swap comes in the cycle after the tail run's merge, ahead of the
     // next line's first merge, which follows pair 4 at the earliest. Up to
-    // FLUSH_RUNS runs, a run of the old previous line still waiting for its
-    // flush is dropped here, which only line ends less than 64 cycles apart
-    // can cause.
+    // FLUSH_RUNS, runs of the old previous line still waiting for their
+    // flush are dropped here, which only line ends less than 64 cycles apart
+    // can cause. Larger sizes have no flush.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < MAX_RUNS; i++) begin
