@@ -970,9 +970,8 @@ module ccl_unit #(
         end
 
         assign pick_label = lowest_label(store_members);
-        assign pick = (|store_members) && (!store_valid || store_write)
-                   && ({1'b0, queue_count} + {7'd0, store_valid} < 8'(QUEUE_SLOTS));
-        assign store_write = store_valid && !start_read;
+        assign pick = (|store_members) && ({1'b0, queue_count} + {7'd0, store_valid} < 8'(QUEUE_SLOTS));
+        assign store_write = store_valid;
 
         // Mark the closed labels and their slots
         // A closed label keeps its record and its label until the record
@@ -1022,9 +1021,9 @@ module ccl_unit #(
                     slot_head <= slot_head + 2'd1;
                 end
                 for (int slot = 0; slot < SLOTS; slot++) begin
-                    if (store_write && (store_group == 2'(slot)) && !(start_read && (slot_head == 2'(slot)))) begin
+                    if (store_write && (store_group == 2'(slot))) begin
                         slot_records[slot] <= slot_records[slot] + 7'd1;
-                    end else if (start_read && (slot_head == 2'(slot)) && !(store_write && (store_group == 2'(slot)))) begin
+                    end else if (start_read && (slot_head == 2'(slot))) begin
                         slot_records[slot] <= slot_records[slot] - 7'd1;
                     end
                 end
@@ -1033,8 +1032,9 @@ module ccl_unit #(
 
         // Write the picked record at the queue's tail
         // The pick is registered ahead of the write, so that the record
-        // multiplexer alone lies before the macro. A read takes the cycle
-        // first, and the write waits.
+        // multiplexer alone lies before the macro. The write goes before a
+        // read, so that the closed labels return one a cycle from the second
+        // cycle after the swap, as fast as the next line's runs can take them.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 store_valid <= 1'b0;
@@ -1044,39 +1044,34 @@ module ccl_unit #(
                 queue_head <= '0;
                 queue_tail <= '0;
             end else begin
+                store_valid <= pick;
                 if (pick) begin
-                    store_valid <= 1'b1;
                     store_label <= pick_label;
                     store_group <= store_slot;
-                end else if (store_write) begin
-                    store_valid <= 1'b0;
                 end
                 if (store_write) begin
                     queue_tail <= queue_tail + 6'd1;
-                end
-                if (start_read) begin
-                    queue_head <= queue_head + 6'd1;
-                end
-                if (store_write && !start_read) begin
                     queue_count <= queue_count + 7'd1;
-                end else if (start_read && !store_write) begin
+                end else if (start_read) begin
+                    queue_head <= queue_head + 6'd1;
                     queue_count <= queue_count - 7'd1;
                 end
             end
         end
 
-        // Return merged-away and stored labels, one a cycle
-        assign give_valid = |released;
-        assign give_label = lowest_label(released);
+        // Return each label at its record's write, and the merged-away
+        // labels in the cycles between
+        // A returned label is taken two cycles later at the earliest and
+        // written by its join a cycle after that, once its record is out.
+        assign give_valid = store_write || (|released);
+        assign give_label = store_write ? store_label : lowest_label(released);
         assign given = give_valid ? (64'd1 << give_label) : 64'd0;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 released <= '0;
-            end else if (run_created || store_write || give_valid) begin
-                released <= (released & ~given)
-                          | (run_created ? merged_away : 64'd0)
-                          | (store_write ? (64'd1 << store_label) : 64'd0);
+            end else if (run_created || give_valid) begin
+                released <= (released & ~given) | (run_created ? merged_away : 64'd0);
             end
         end
 
@@ -1086,7 +1081,7 @@ module ccl_unit #(
         // stays low until the read is done and the head slot is found again.
         assign record_ready = slot_valid[slot_head] && (slot_records[slot_head] != 7'd0)
                            && !take_busy && !read_done;
-        assign start_read = take_busy && !read_done;
+        assign start_read = take_busy && !read_done && !store_write;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
