@@ -42,8 +42,8 @@ each finding. Bench runs are runs of the top-level testbench
      - The 64 labels run out above ``MAX_RUNS`` = 21.
      - Serious
      - At 32, the previous line's 32 labels and 32 new ones fill the store while 32 closing labels wait for their records to be sent.
-     - 3 x ``MAX_RUNS`` must fit in 64 labels. Above 21 a closing record leaves the store at closure.
-     - Bench ``labels`` (case ``alternate``: phase-shifted one-window runs, ``UNTRACKED_RUNS`` read back as 0, every component reported; case ``pressure``: many components closing line after line while the port keeps up).
+     - 3 x ``MAX_RUNS`` must fit in 64 labels. Above 16 (the size at which the flush no longer fits 64 cycles, below 21) a closing record leaves for a record queue at closure and its label frees at once.
+     - Bench ``labels`` (case ``alternate``: phase-shifted one-window runs, ``UNTRACKED_RUNS`` read back as 0, every component reported; case ``pressure``: many components closing line after line while the port keeps up). At 32 runs, ``make wide-cases-test`` (the wide cases ``alternate`` and ``turnover``, finding 1.4-3).
    * - R5
      - Several labels can merge away in one cycle, and only one was queued.
      - Serious

@@ -307,9 +307,17 @@ waiting at the read side of the pixel FIFO, whether it was taken in that
 cycle or not. The core takes one pair in every cycle and never stalls, so a
 full line reads 512 and a short line its number of pairs.
 
-``FREE_LABELS`` is 64 less the labels held by open components and by closed
-records not yet sent. Once lines have stopped and every record has been
-sent, it is 64 less the number of components with a run in the last line.
+``FREE_LABELS`` is 64 less the labels held by open components, by closed
+records not yet sent, and by labels merged away in a line whose records the
+labeler has not yet combined into the survivor's. It combines them in the
+background after the line's flushes, at about four core cycles a label, so
+a merged-away label is free within about 3 x ``MAX_RUNS`` + 4 x ``M`` core
+cycles of the line's end, ``M`` being the labels merged away in that line.
+Above ``MAX_RUNS`` = 16 a merged-away label is free at once, and a closed
+record gives up its label when it enters the labeler's record queue, within
+about ``MAX_RUNS`` + 2 core cycles of the line's end. Once lines have stopped
+and every record has been sent, ``FREE_LABELS`` is 64 less the number of
+components with a run in the last line.
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +330,9 @@ block that starts after it. A readback returns the last value written, or
 the reset value, whether it is in effect yet or not. Status registers are
 read when the readback reaches the output formatter, after every pair
 received before the readback packet has passed the labeler, so a readback
-sent in blanking sees every earlier line complete.
+sent in blanking sees every earlier line complete. ``FREE_LABELS`` is the
+exception: it can still count labels of the last line for the times given
+under Registers.
 
 Processing
 ----------
@@ -408,7 +418,7 @@ every component that closes; the generated cases are held to that.
 
 The labeler combines a line's runs into their records in the background
 while the next line arrives, and needs about 3 x ``MAX_RUNS`` core cycles for
-it. Line ends must therefore be at least 64 core cycles apart (about 55
+it, or about ``MAX_RUNS`` + 2 above ``MAX_RUNS`` = 16. Line ends must therefore be at least 64 core cycles apart (about 55
 ``pix_clk`` cycles, pairs and blanking together). Where a short line ends
 sooner after the line before, the records of the components with runs in
 that earlier line are not specified. Column statistics, windows, the alarm
@@ -512,7 +522,10 @@ block whose last line ends, at that point, while the zone packet before it
 is still pending, which only very short lines can cause, gets no zone
 packet, and the gap shows in the block numbers of the headers. Up to eight readbacks wait while the port is busy. A request
 that finds eight waiting is dropped and sets ``STATUS[1]``. A closed record
-waits in the labeler's store and keeps its label until it is sent. The
+waits in the labeler's store and keeps its label until it is sent. Above
+``MAX_RUNS`` = 16 it moves at closure into a queue of ``MAX_RUNS`` + 8 records
+in the store and gives its label back, and only while that queue is full do
+closed records keep their labels. The
 records of at most four closing lines can wait with their own line numbers.
 If the port falls further behind, records of later closing lines wait with
 the fourth line's number and are sent among its records in any order, and

@@ -128,12 +128,27 @@ cycle. Every label merged away in that cycle is written into a 64-entry
 merged-into table. The flush of runs into the 64x64, the combinations of
 merged records and the closure reads run in the background through the next
 line, from the previous-line table, in at most about 5 x ``MAX_RUNS`` memory
-cycles of the 512. Combinations take the highest pending label first, so
-that in a chain of merges each record reaches its survivor before the
-survivor is itself combined and freed. Live labels are at most the previous
-line's, the current line's and the closed ones not yet sent, so
-3 x ``MAX_RUNS`` must fit in 64 labels. Above ``MAX_RUNS`` = 21 a closing record
-has to leave the store at closure so that its label frees at once.
+cycles: 2 a run, 3 a merged-away label and 1 a record read. Combinations take
+the highest pending label first, so that in a chain of merges each record
+reaches its survivor before the survivor is itself combined and freed. Live
+labels are at most the previous line's, the current line's and the closed
+ones not yet sent, so 3 x ``MAX_RUNS`` must fit in 64 labels.
+
+The flush needs 3 core cycles a run, record reads go first (at most one
+every 12 cycles, 2 cycles each) and a combination still running at the swap
+takes 4, so the 64 cycles between line ends hold the flush of 16 runs. Above
+``MAX_RUNS`` = 16 the labeler therefore keeps each label's partial record in
+flops and joins a new run with the records of every label it merges in the
+cycle after the merge. A merged-away label is free at once. At the swap each
+closing label's record is written, one a cycle, into the 64x64 used as a
+queue of ``MAX_RUNS`` + 8 closed records in line order, and its label is
+returned in the same cycle, so the background work takes about
+``MAX_RUNS`` + 2 core cycles a line and up to 2 x ``MAX_RUNS`` memory cycles
+(a write for each closed record and a read for each record sent). Live
+labels are then the previous line's, the current line's and the closed ones
+not yet queued, at most 64 at 32 runs. While the queue is full, closed
+records keep their labels in the flops and new runs that find no label are
+counted in ``NO_LABEL_RUNS``.
 
 Clocks, reset and test
 ----------------------

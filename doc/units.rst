@@ -308,7 +308,7 @@ Unit specific ports
      - ``rec_valid``, ``rec_data``
      - out
      - 1, 64
-     - The record, some cycles after ``rec_take``; its label is then freed
+     - The record, some cycles after ``rec_take``; its label is then freed, or was freed when the record was queued above ``MAX_RUNS`` = 16
    * - 
      - ``untracked_runs``, ``no_label_runs``, ``free_labels``
      - out
