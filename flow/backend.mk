@@ -44,13 +44,23 @@ $(R)/reports/%.spef: $(R)/%.def flow/extract.tcl $(CONFIG)
 	@FLOW_DEF=$< FLOW_SPEF=$@ $(OPENROAD) -no_init -exit flow/extract.tcl \
 	    > $(R)/logs/extract_$*.log 2>&1 || { tail -20 $(R)/logs/extract_$*.log; exit 1; }
 
-# Repair on the routed wires with the metal fill, filler cells and the final views
-$(R)/final.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl tools/reset_routing.tcl tools/routed_repair.tcl FORCE
+# Repair on the routed wires with the metal fill
+$(R)/7_2_repair.inputs: $(R)/7_route.odb $(R)/reports/7_route_fill.spef $(CONFIG) flow/route.tcl tools/reset_routing.tcl tools/routed_repair.tcl FORCE
 	$(inputs_hash)
-$(R)/final.odb: export FLOW_ROUTE_STEP := finish
+$(R)/7_2_repair.odb: export FLOW_ROUTE_STEP := finish
+$(R)/7_2_repair.odb: $(R)/7_2_repair.inputs
+	$(call run_stage,7_2_repair,route)
+	@grep -E '^Routed|^Repaired' $(R)/logs/7_2_repair.log
+
+$(R)/7_2_repair.def: $(R)/7_2_repair.odb
+
+# ECO on the repaired layout's extraction with fill, filler cells and the final views
+$(R)/final.inputs: $(R)/7_2_repair.odb $(R)/reports/7_2_repair_fill.spef $(CONFIG) flow/route.tcl tools/reset_routing.tcl FORCE
+	$(inputs_hash)
+$(R)/final.odb: export FLOW_ROUTE_STEP := eco
 $(R)/final.odb: $(R)/final.inputs
 	$(call run_stage,final,route)
-	@grep -E '^Routed|^Repaired|^Spare map|^Final' $(R)/logs/final.log
+	@grep -E '^Repaired layout|^ECO|^Spare map|^Final' $(R)/logs/final.log
 
 $(R)/final.def $(R)/final.v $(R)/spares.tsv: $(R)/final.odb
 

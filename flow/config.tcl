@@ -192,9 +192,12 @@ set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
 
 # Placement
-# The cells fill about 30% of the free core, so a target density of 0.6
-# keeps each unit compact without crowding the channels.
-set place_density 0.60
+# The cells fill about a third of the free core. At a target density of 0.6
+# the first global route overflowed round the column unit and between the
+# history macros once the formatter had its second bank of means, so 0.5
+# spreads each unit further. The column unit's late path then reads 0.2 to
+# 0.3 ns worse after routing, which the ECO below takes back.
+set place_density 0.50
 set read_flop_rows 2
 set place_pad_left 0
 set place_pad_right 0
@@ -376,6 +379,13 @@ set finish_setup_margin 0.15
 set routed_repair_hook tools/routed_repair.tcl
 set routed_repair_rounds 3
 set routed_repair_fill_share 0.035
+
+# ECO on the repaired layout
+# On the first layout of release 1.4 the routed repair read +0.30 ns at the
+# slow corner, the reports' extraction +0.06 ns and the same with fill
+# -0.14 ns. Repair on the extraction with fill aims for the same margin as
+# the repair before it.
+set eco_setup_margin 0.15
 
 # Hand-off views
 # Each corner's views come from a session that loads that corner alone, and

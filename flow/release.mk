@@ -59,12 +59,16 @@ gds: $(GDS_OUT)
 # Extraction with the metal fill
 # The fill is drawn into the GDS alone. Its boxes are read back into the
 # routed layout as grounded wires and extracted with them, once on the
-# detailed route, whose repair then sees the fill, and once on the final
-# layout, whose timing reports (stage final_fill) check the result.
+# detailed route, whose repair then sees the fill, once on the repaired
+# layout, whose ECO sizes against it, and once on the final layout, whose
+# timing reports (stage final_fill) check the result.
 $(R)/7_route.gds: $(R)/7_route.def flow/gds.py $(SEALRING)
 	$(call stream_gds,$<,$@)
 
-.SECONDARY: $(R)/7_route_fill_shapes.txt
+$(R)/7_2_repair.gds: $(R)/7_2_repair.def flow/gds.py $(SEALRING)
+	$(call stream_gds,$<,$@)
+
+.SECONDARY: $(R)/7_route_fill_shapes.txt $(R)/7_2_repair_fill_shapes.txt
 
 $(R)/%_fill_shapes.txt: $(R)/%.gds flow/gds.py
 	$(PYTHON_EXE) flow/gds.py fill-shapes $< --output $@

@@ -7,6 +7,7 @@ set step [flow_env FLOW_ROUTE_STEP global]
 set start(global) 6_cts
 set start(detailed) 7_1_grt
 set start(finish) 7_route
+set start(eco) 7_2_repair
 
 # Read the design at both corners and in both modes
 read_corner_libraries
@@ -151,11 +152,44 @@ if {$step eq "finish"} {
     repair_constant_nets
     detailed_placement
     global_route -end_incremental
-    detailed_route -output_drc $results/reports/final_drc.rpt -verbose 1
+    detailed_route -output_drc $results/reports/7_2_repair_drc.rpt -verbose 1
     source $routed_repair_hook
     set violations [detailed_route_num_drvs]
-    set antennas [check_antennas -report_file $results/reports/final_antenna.rpt]
+    set antennas [check_antennas -report_file $results/reports/7_2_repair_antenna.rpt]
     puts [format "Repaired: setup %.3f ns, hold %.3f ns on the routed wires and estimates of the new ones" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts "Repaired: $violations router violations, $antennas antenna violations"
+    write_db $results/7_2_repair.odb
+    write_def $results/7_2_repair.def
+}
+
+if {$step eq "eco"} {
+    # Time the repaired layout with the GDS's metal fill
+    # The routed repair times its last wires on its own extraction, which
+    # read up to 0.25 ns better at the slow corner than the extraction that
+    # the reports and sign-off use, and the fill comes on top of that. This
+    # step repairs on the repaired layout's own extraction with the fill.
+    foreach corner {slow fast} {
+        scale_spef $results/reports/7_2_repair_fill.spef $corner $results/reports/7_2_repair_fill_$corner.spef
+    }
+    foreach {scene mode corner} $scenes {
+        read_spef -corner $scene $results/reports/7_2_repair_fill_$corner.spef
+    }
+    puts [format "Repaired layout with fill: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+    # Repair the late paths, then mend hold
+    # Logic is neither rebuilt nor copied, so that only the nets of the
+    # changed, added and moved cells are routed again. Sizing and pin swaps
+    # alone left the worst path 0.01 ns short on the layout of release 1.4.
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results/reports/final_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $results/reports/final_antenna.rpt]
+    puts [format "ECO: setup %.3f ns, hold %.3f ns on the extraction with fill and estimates of the changed nets" \
         [sta::worst_slack -max] [sta::worst_slack -min]]
 
     # Fill every empty site
