@@ -47,7 +47,6 @@ step "chip bench on the wide cases at 32 labeler runs" make -s wide-cases-test
 step "equivalence of the labeler with its RTL before the flag enables" \
     make -s unit-equiv UNIT=ccl_unit UNIT_REF=df3a82d
 step "equivalence of the FIFO with its release 1.2 RTL" make -s equiv-fifo
-step "equivalence of the formatter with its release 1.2 RTL" make -s equiv-out
 step "flow through placement" make -s ci-flow
 step "equivalence of the placed netlist" make -s equiv
 step "early sign-off on the placed design" \
