@@ -349,3 +349,36 @@ items follow as they are done.
      - The reset-tree depth bound of 20 took three of the five stages that the release-edge budget allows at the slowest stage seen, and nothing in the shift and recovery budgets that it stands for gave that choice; the repeaters planned round the macros made the core tree 22 deep.
      - The depth bound is 22, the stages that the 5.66 ns budget allows at 0.498 to 0.514 ns a stage, and the reset report judges each tree's latest release edge against that budget (commit f2475f5). The bound changed after run r14 had measured 22; the layout did not change.
      - Run r15 (``clean10``): ``own-reset-tree`` passes at slow and fast (core tree 22 deep, latest edge 3.434 ns at slow); the edge check failed on the r14 layout with the budget set to 3.0 ns.
+
+Release 1.4 findings
+--------------------
+
+Release 1.4 mends four faults found against the interface specification
+after release 1.3, in one revision laid out from synthesis. Each row names
+the test that fails on the release 1.3 RTL or netlist (commit 637a5d9) and
+passes on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - 1.4-1
+     - A block whose last line started while the zone packet before it waited or was being sent got no zone packet, however late the line ended, where the interface gives no packet only to a block whose last line ends in that time.
+     - The formatter sums and divides the last line of every block into a bank of means that the waiting packet does not hold, and decides at the block end whether the block gets a packet.
+     - Extra case ``shortblocks`` on the locked chip bench (sign-off extra bench and ``make short-blocks-test``): on 637a5d9, 9 errors and 6 of 15 zone packets missing; on release 1.4, passes.
+   * - 1.4-2
+     - At ``MAX_RUNS`` = 32 the labeler dropped the flushes still pending at a line swap, so records lost runs when line ends were 64 to about 110 core cycles apart.
+     - Up to 16 runs the flush fits the 64 cycles, which a simulation check at every swap watches; above 16 the labeler keeps each label's partial record in flops and needs no flush.
+     - Wide case ``linespacing`` at 32 runs (``make wide-cases-test``): on 637a5d9, 271 errors (record ``007d000200714050`` where ``01f4000800714050`` is expected); on release 1.4, passes. The same case at 12 runs passes on both.
+   * - 1.4-3
+     - At ``MAX_RUNS`` = 32 a closed record kept its label until it was sent, so runs found no label while the port kept up (finding R4's rule was not built).
+     - Above 16 runs a closed record moves at closure into a queue of ``MAX_RUNS`` + 8 records in the component memory and its label returns at once.
+     - Wide cases ``alternate`` and ``turnover`` at 32 runs: on 637a5d9, ``NO_LABEL_RUNS`` 19 and 51 with records missing; on release 1.4, both pass.
+   * - 1.4-4
+     - The scan stage tied every scan flop's ``SCE`` to the ``scan_en`` pad, so ``scan_en`` high with ``test_mode`` low shifted every flop, and every functional check held ``scan_en`` at 0 as well.
+     - The flops' scan enables take the test enable cell (``test_mode`` and ``scan_en``). The functional mode, sign-off's ``[[inserted]]`` entry and the equivalence job hold only ``test_mode``.
+     - ``make equiv`` (placed netlist against the RTL, ``test_mode`` held at 0 alone): on the netlist of 637a5d9, NOT-EQUIVALENT with 9,360 points differing; on release 1.4, EQUIVALENT (in ``make check``).
