@@ -123,7 +123,7 @@ reason = "sticky FIFO overflow flag, a level into the core domain's synchronizer
 
 # Scan, stitched after placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and their lockup latches are stitched after placement, and the scan outputs then leave their tie"
