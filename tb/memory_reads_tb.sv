@@ -446,11 +446,11 @@ module memory_reads_tb;
             ccl_records++;
         end
         if (dut.u_ccl.engine_state === dut.u_ccl.ENGINE_HOLD) begin
-            check_ccl_use("merged record held", dut.u_ccl.op_merged, dut.u_ccl.u_combine.record_b);
+            check_ccl_use("merged record held", dut.u_ccl.op_merged, dut.u_ccl.g_flush.u_combine.record_b);
             ccl_holds++;
         end
         if (dut.u_ccl.engine_state === dut.u_ccl.ENGINE_WRITE && dut.u_ccl.op_join === 1'b1) begin
-            check_ccl_use("record joined", dut.u_ccl.op_label, dut.u_ccl.u_combine.record_b);
+            check_ccl_use("record joined", dut.u_ccl.op_label, dut.u_ccl.g_flush.u_combine.record_b);
             ccl_joins++;
         end
     end
