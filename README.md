@@ -169,12 +169,13 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make check` | The landing checks, as CI runs them: model and script unit tests, the cases against their generator, sign-off lock, design, bench, coverage and mutants, the alarm latency bench, the memory read bench, the chip bench on the wide cases, the equivalence of the labeler, the FIFO and the formatter with their earlier RTL, the flow through placement with its checks, equivalence of the placed netlist and the early sign-off run |
+| `make check` | The landing checks, as CI runs them: model and script unit tests, the cases against their generator, sign-off lock, design, bench, coverage and mutants, the alarm latency bench, the memory read bench, the chip bench on the wide cases, the equivalence of the labeler and the FIFO with their earlier RTL, the flow through placement with its checks, equivalence of the placed netlist with only `test_mode` held and the early sign-off run |
 | `make memory-reads-test` | The memory read bench on every case: each use of a history, column-record or labeler read checked against the last read of its macro, with the checked uses per group |
 | `make wide-cases-test` | The chip bench on every case of `tests/wide_cases/` with the labeler at 32 runs, and on the extra case `linespacing` at 12 |
-| `make short-blocks-test` | The chip bench on the extra case `shortblocks` alone, the zone packets of blocks that start while the packet ahead is on its way |
+| `make short-blocks-test` | The chip bench on the extra case `shortblocks` alone: zone packets of blocks whose last line starts while the packet ahead is on its way |
 | `make unit-equiv UNIT=ccl_unit UNIT_REF=COMMIT` | Equivalence of one unit's RTL with its RTL at an earlier commit, the inferred clock gates counted as enables |
-| `make equiv-fifo`, `make equiv-out` | Equivalence of the FIFO and of the output formatter with their release 1.2 RTL, with the gates written in their RTL counted as enables |
+| `make equiv-fifo` | Equivalence of the FIFO with its release 1.2 RTL, with the gates written in its RTL counted as enables |
+| `make equiv-out` | Equivalence of a formatter source (`OUT_RTL`) with the release 1.2 formatter, gates counted as enables; it passes on release 1.3's formatter at commit 637a5d9, and release 1.4's formatter differs by the zone packet rule, so it is not a landing check |
 | `make synth` | Synthesis into `build/synth/` |
 | `make place` | Floorplan, macros, scan flops, grid and placement into `build/flow/` |
 | `make check-plan` | The placed design against the floorplan and scan plan |
