@@ -74,8 +74,10 @@ set_multicycle_path -setup 2 -to [get_ports alarm]
 set_multicycle_path -hold 1 -to [get_ports alarm]
 
 # Scan ports
-set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 4.25 [get_ports {scan_in[*]}]
+# scan_en is free in functional use, and its only load, the test enable
+# cell, is held at 0 by test_mode, so its delay times no path.
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -max 4.25 [get_ports {scan_in[*] scan_en}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -max 4.25 [get_ports {scan_out[*]}]
 
