@@ -17,6 +17,10 @@ $(MUTANT_DIR)/netlist_m20/done: $(EQUIV_MUTANT_INPUTS)
 	@TOOL_THREADS=$(MUTANT_THREADS) DESIGN_JSON=$(DESIGN_JSON) $(EQUIV_MUTANT_SCRIPT) netlist m20 clk_rst $(dir $@)
 	@touch $@
 
+$(MUTANT_DIR)/netlist_m17/done: $(EQUIV_MUTANT_INPUTS)
+	@TOOL_THREADS=$(MUTANT_THREADS) DESIGN_JSON=$(DESIGN_JSON) $(EQUIV_MUTANT_SCRIPT) netlist m17 clk_rst $(dir $@)
+	@touch $@
+
 # Run one job: name, mutant, unit, constants, expected result
 # The result table judges each job, so a difference does not stop make.
 define equiv_mutant_job
@@ -30,6 +34,10 @@ endef
 $(eval $(call equiv_mutant_job,e10_func,m10,bwp_chip,{test_mode: 0$(comma) scan_en: 0},equal))
 $(eval $(call equiv_mutant_job,e10_shift,m10,bwp_chip,{test_mode: 1$(comma) scan_en: 1},equal))
 $(eval $(call equiv_mutant_job,e10_hold,m10,bwp_chip,{scan_en: 0},differ))
+$(eval $(call equiv_mutant_job,e10_board,m10,bwp_chip,{test_mode: 0},equal))
 $(eval $(call equiv_mutant_job,e20_func,m20,clk_rst,{test_mode: 0$(comma) scan_en: 0},equal))
 $(eval $(call equiv_mutant_job,e20_hold,m20,clk_rst,{scan_en: 0},equal))
 $(eval $(call equiv_mutant_job,e20_shift,m20,clk_rst,{test_mode: 1$(comma) scan_en: 1},differ))
+$(eval $(call equiv_mutant_job,e17_func,m17,clk_rst,{test_mode: 0},equal))
+$(eval $(call equiv_mutant_job,e17_shift,m17,clk_rst,{test_mode: 1$(comma) scan_en: 1},equal))
+$(eval $(call equiv_mutant_job,e17_capture,m17,clk_rst,{test_mode: 1$(comma) scan_en: 0},differ))
