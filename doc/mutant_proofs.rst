@@ -2,7 +2,13 @@ Proofs of the undecided mutants
 ===============================
 
 Four mutants survive the testbench and are left undecided by the sign-off
-command, whose own proofs run out of their time limit. Each is proved here
+command, whose own proofs run out of their time limit. The numbers are the
+sign-off command's mutant numbers of release 1.3's draw (10, 14, 20 and
+21). Release 1.4's draw (run r16) numbers the same changes to the pad and
+the memory 11 and 22, keeps 14, and has a survivor that release 1.3's draw
+did not: ``scan_en`` stuck at 1 at pin B of the test enable cell (17 here,
+with the number of release 1.4's draw), where mutant 20 is caught or set
+aside. Each is proved here
 against the original RTL, at the outputs of the smallest unit that bounds the
 change, and every proof ends decided. You run them all with::
 
@@ -12,9 +18,10 @@ The target prints each job's progress, writes the table
 ``build/mutant_proofs/results.txt`` and exits with a non-zero status unless
 every job is decided and gives its expected result. An undecided or
 timed-out proof fails the target (``MUTANT_TIMEOUT``, 1,200 s a job by
-default). With ``-j2`` the 13 jobs took 85 s on the project's machine, 144 s
-of proofs and 12 s of synthesis added up, so they are not part of
-``make check``. The times below are those of that run.
+default). With ``-j2`` the 17 jobs took 81 s on the project's machine, 142 s
+of proofs added up (run mutproof16, on the RTL of release 1.4), so they are
+not part of ``make check``. The times below are those of the release 1.3
+run for its 13 jobs and of run mutproof16 for the four jobs added since.
 
 The proofs read the RTL that ``design.json`` lists. To prove the mutants on
 the patched copy of release 1.1, you name its design description and a
@@ -43,6 +50,9 @@ when one of its inputs is newer than it.
    * - 20
      - ``test_mode`` stuck at 0 at pin A of ``u_test_enable_gate``
      - ``u_core.u_clk_rst``
+   * - 17
+     - ``scan_en`` stuck at 1 at pin B of ``u_test_enable_gate``
+     - ``u_core.u_clk_rst``
    * - 21
      - ``A_REN`` of ``u_log_ram1`` tied to 1, so the RAM also reads while it writes
      - ``u_core.u_log``
@@ -50,7 +60,7 @@ when one of its inputs is newer than it.
 Method
 ------
 
-Mutants 10 and 20 change logic before the clock gates, and the equivalence
+Mutants 10, 17 and 20 change logic before the clock gates, and the equivalence
 checker proves them. Each mutated unit is synthesized, and the checker
 compares the netlist with a reference of the original RTL in mode replace,
 with the test pins held at the constants of the job. Mutants 14 and 21
@@ -104,10 +114,13 @@ mean an equal core.
 Constraints
 -----------
 
-The functional mode holds ``test_mode`` and ``scan_en`` at 0, as the case
-analysis of ``constraints/func.sdc`` states, and the shift mode holds both
-at 1, as ``constraints/shift.sdc`` states. The sign-off configuration's
-``[[inserted]]`` entry holds ``scan_en`` at 0 alone.
+The functional mode holds ``test_mode`` at 0, as the case analysis of
+``constraints/func.sdc`` states and the board does, and leaves ``scan_en``
+free. The shift mode holds both at 1, as ``constraints/shift.sdc`` states.
+The sign-off configuration's ``[[inserted]]`` entry holds ``test_mode`` at
+0 alone. The jobs ``e10_func`` and ``e20_func`` also hold ``scan_en`` at 0,
+as the functional mode did before release 1.4; ``e10_board`` and
+``e17_func`` hold ``test_mode`` alone.
 
 The proof of mutant 21 assumes that no log beat arrives in a clear cycle,
 because the clear writes both tables and a read beat in that cycle would
@@ -146,6 +159,30 @@ Results
      - differ
      - difference at the memories' clock pins
      - 10
+   * - ``e10_board``
+     - 10
+     - ``test_mode`` = 0
+     - equal
+     - certificate of mode replace
+     - 26
+   * - ``e17_func``
+     - 17
+     - ``test_mode`` = 0
+     - equal
+     - certificate of mode replace
+     - 0
+   * - ``e17_shift``
+     - 17
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - equal
+     - certificate of mode replace
+     - 0
+   * - ``e17_capture``
+     - 17
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - differ
+     - difference at the test enable output
+     - 0
    * - ``m14``
      - 14
      - none
@@ -196,6 +233,9 @@ the table shows lie outside it:
   a scan capture cycle, the mutant opens every unit gate. The checker finds
   the difference at the memories' clock pins, which it compares as boxes,
   so whether a chip output changes is not decided.
+* Mutant 17 in a capture cycle (``test_mode`` 1, ``scan_en`` 0): the test
+  enable stays high, so every clock gate stays open and every flop keeps
+  taking its scan input.
 * Mutant 20 in the shift mode: the unit gates stay closed while
   ``scan_en`` is high, so the unit clocks do not run in shift. At the unit
   outputs, ``ccl_clk``, ``win_clk`` and ``fmt_clk`` stay low on the first
@@ -208,7 +248,7 @@ the table shows lie outside it:
 Controls
 --------
 
-Four jobs must come out with a difference, so the target shows that each
+Five jobs must come out with a difference, so the target shows that each
 kind of proof can find one.
 
 .. list-table::
@@ -226,7 +266,7 @@ kind of proof can find one.
    * - ``m21_env_control``
      - ``core_ready`` tied to 1, in the ``m21_env`` proof
      - a log beat in a clear cycle at step 26
-   * - ``e10_hold``, ``e20_shift``
+   * - ``e10_hold``, ``e17_capture``, ``e20_shift``
      - the mutants above, outside the functional mode
      - as listed under Results
 

@@ -35,6 +35,12 @@ MUTANTS = {
                    "        .A (test_mode),\n",
                    "        .A (1'b0),\n")],
     },
+    "m17": {
+        "change": "scan_en stuck at 1 at pin B of u_test_enable_gate",
+        "edits": [("rtl/clk_rst.sv",
+                   "        .B (scan_en),\n",
+                   "        .B (1'b1),\n")],
+    },
     # Only u_log_ram1 changes, so it gets a copy of the wrapper of its own.
     "m21": {
         "change": "A_REN of u_log_ram1 tied to 1",
