@@ -151,7 +151,9 @@ proc distance {a b} {
 # The route runs up or down at the load's x, and signal wires cannot run
 # upright over a macro, so the router takes such a leg round the macro's
 # nearer end. The corner beside that end at the load's height is returned,
-# or nothing when the leg crosses no macro.
+# or nothing when the leg crosses no macro. An end whose own upright leg
+# would cross another macro is taken only when no end is clear, since the
+# router would take that leg round the other macro too.
 proc detour_corner {from to} {
     global reset_tree_macros reset_tree_macro_halo
     lassign $from x1 y1
@@ -159,6 +161,7 @@ proc detour_corner {from to} {
     set low [expr {min($y1, $y2)}]
     set high [expr {max($y1, $y2)}]
     set best {}
+    set best_clear {}
     foreach box $reset_tree_macros {
         lassign $box left bottom right top
         if {$x2 <= $left || $x2 >= $right || $high <= $bottom || $low >= $top} {
@@ -169,9 +172,27 @@ proc detour_corner {from to} {
             if {$best eq "" || $length < [lindex $best 0]} {
                 set best [list $length [list $side $y2]]
             }
+            if {![upright_crosses $side $low $high] && ($best_clear eq "" || $length < [lindex $best_clear 0])} {
+                set best_clear [list $length [list $side $y2]]
+            }
         }
     }
+    if {$best_clear ne ""} {
+        return [lindex $best_clear 1]
+    }
     return [lindex $best 1]
+}
+
+# Whether an upright leg at x between two heights crosses a macro
+proc upright_crosses {x low high} {
+    global reset_tree_macros
+    foreach box $reset_tree_macros {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $high > $bottom && $low < $top} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Spot for a repeater on the route, off the macros
