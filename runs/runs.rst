@@ -173,3 +173,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 51.64%
      - 58,163 placed
+   * - :doc:`r16_release_1_4`
+     - 53d67cf
+     - ``make signoff`` from a clean checkout (sign-off run clean12): release 1.4, the zone packet rule, the labeler above 16 runs and the scan enables; placement density 0.5 and the ECO on the extraction with fill
+     - +0.140
+     - 0.00
+     - +0.138
+     - 5,826 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 53.07%
+     - 62,603 placed
