@@ -236,12 +236,15 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r15 (release 1.3, ``make signoff`` in a clean
-checkout of commit f2475f5, the final DEF of run r14) all 14 checks
-passed. Run r14 had failed ``own-reset-tree`` on depth (22 buffers against
-the bound of 20 of that time), release 1.2 (run r13) passed all 14, and
-releases 1.0.1 and 1.1 (runs r11 and r12) had failed
-``own-reset-crosstalk`` on three reset nets.
+On the final layout of run r16 (release 1.4, ``make signoff`` in a clean
+checkout of commit 53d67cf) 11 of the 14 checks passed and three failed:
+``own-power`` on the pad power, and ``own-reset-tree`` and
+``own-reset-crosstalk`` on one upper net of the core reset tree. The pad
+power now stands in ``signoff/pending``, so ``own-power`` reports it as
+open. Release 1.3 (run r15) passed all 14, run r14 had failed
+``own-reset-tree`` on depth (22 buffers against the bound of 20 of that
+time), release 1.2 (run r13) passed all 14, and releases 1.0.1 and 1.1
+(runs r11 and r12) had failed ``own-reset-crosstalk`` on three reset nets.
 
 .. list-table::
    :header-rows: 1
@@ -252,14 +255,14 @@ releases 1.0.1 and 1.1 (runs r11 and r12) had failed
    * - Plan
      - Passed
    * - Utilization
-     - 51.64%
+     - 53.07%
    * - Clock gating
-     - 98.5% of 8,788 flip-flops
+     - 98.6% of 9,338 flip-flops
    * - Power
-     - Every target met: standard cells 43.127 mW (at most 45.6), in all
-       97.454 mW (at most 100), memories 49.734 mW and pads 4.593 mW (at
-       most 49.735 and 4.596), idle standard cells 1.607 mW, 3.7% of the
-       workload's
+     - Failed on one target: pads 4.602 mW against at most 4.596. Met:
+       standard cells 44.563 mW (at most 45.6), in all 98.899 mW (at most
+       100), memories 49.734 mW (at most 49.735), idle standard cells
+       1.716 mW, 3.85% of the workload's
    * - Spares
      - 186.7 um from the farthest core point, all 108 groups free and tied off
    * - TopMetal2
@@ -267,20 +270,21 @@ releases 1.0.1 and 1.1 (runs r11 and r12) had failed
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
    * - Timing after fill
-     - ``func`` setup +0.267 ns at slow (+0.373 ns without fill), hold
-       +0.072 ns at fast (+0.078 ns without), in the flow's reports
+     - ``func`` setup +0.065 ns at slow (+0.139 ns without fill), hold
+       +0.142 ns at fast (+0.138 ns without), in the flow's reports
    * - Reset outputs
      - Passed
    * - Scan flush
-     - Passed, four chains of 2,197 flip-flops
+     - Passed, four chains of 2,334 and 2,335 flip-flops
    * - Pin list
      - Passed, the committed list matches all 78 pads
    * - Reset trees
-     - Passed: core 1,428 buffers, 22 deep, latest release edge 3.434 ns
-       at slow, pixel 88, 9 deep, at most 8 loads a net, no other buffer,
-       recovery +4.016 ns at slow and removal +0.563 ns at fast
+     - Failed: ``core_reset_net_repeater_7`` routed to 1,161 um against
+       450 um. Otherwise core 1,556 buffers, 20 deep, latest release edge
+       3.272 ns at slow, pixel 85, 8 deep, at most 8 loads a net, no other
+       buffer, recovery +4.137 ns at slow and removal +0.476 ns at fast
    * - Reset crosstalk
-     - Passed, no flagged net (releases 1.0.1 and 1.1: 3 nets, the root
-       net at 0.77 of the supply)
+     - Failed: ``core_reset_net_repeater_7`` at 0.68 of the supply in the
+       estimate (2.1% at fast in ``make reset-glitch``)
    * - Mutant proofs
-     - Passed, 13 jobs decided as expected
+     - Passed, 13 jobs decided as expected (17 on the RTL of release 1.4 in run mutproof16, with the jobs of the new survivor 17)
