@@ -112,7 +112,7 @@ run. Release 1.3's figure (run r15) stands in brackets where it moved.
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um | r16 own checks, 53d67cf |
 | Spare cells | No core point farther than 200 um from a group | 186.7 um; all 108 groups free and tied off, their clock tree stopped behind a tied-off gate | r16 own checks, 53d67cf |
 | Scan | Four chains, full scan; `scan_en` of no effect with `test_mode` low | 2,334 or 2,335 flops a chain, all 9,338 flops of the design, 256-bit flush clean in each; no clock branch ends on a synchronizer's first stage; the placed netlist equals the RTL with only `test_mode` held low | r16 own checks, sign-off `crossings` and `make equiv`, 53d67cf |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 246,412 instances; the stricter antenna deck not run on release 1.4; with the fill extracted as grounded wires, `func` setup +0.065 ns at slow and hold +0.142 ns at fast in the flow's reports | r16, clean12 and own checks, 53d67cf |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 246,412 instances; the stricter antenna deck (`make antenna-strict`) was started on the release build and stopped unfinished after 41 minutes, so it has no result for release 1.4; with the fill extracted as grounded wires, `func` setup +0.065 ns at slow and hold +0.142 ns at fast in the flow's reports | r16, clean12 and own checks, 53d67cf |
 | Equivalence | The final netlist equal to the RTL | Sign-off `equiv` and `rtl` pass (`rtl` with 219 of 31,291 compare points on 20,000 random cycles, as its note states); the equivalence checker proves the placed netlist equal to the RTL with only `test_mode` held low, in CI. Of the RTL changes since release 1.2, the landing checks prove the labeler at 12 runs equal to its RTL at commit df3a82d, which already holds its record-capture change, and the FIFO equal to release 1.2's, gates counted as enables. Release 1.3's formatter was proven equal to release 1.2's (`make equiv-out` at commit 637a5d9); release 1.4 changes its zone logic, which the bench checks. The history captures of the column update and the labeler's record capture rest on the memory read bench's assertions by address, as the release 1.3 rules allowed | r16, clean12, 53d67cf |
 | Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each (`gatesim` 12 of 12), and the extra benches `highlabels`, `shortblocks` and `linespacing` on the RTL; 99.3% of lines, 98.5% of branches by the locked bench alone | r16, clean12, 53d67cf |
 | Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30); survivors 11, 14, 17, 19, 22 and 25 of release 1.4's draw, 17 (`scan_en` stuck at 1 at the test enable cell) new in place of release 1.3's 20; control 100% (20 of 20) with the extra benches, 95% (19 of 20) by the locked benches alone, which is what a release counts; open, with the four undecided survivors decided by the own proofs (run mutproof16) | r16, clean12, 53d67cf |
