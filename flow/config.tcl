@@ -201,6 +201,16 @@ set place_density 0.50
 set read_flop_rows 2
 set place_pad_left 0
 set place_pad_right 0
+
+# Pixel input receivers
+# The pixel inputs switch with every word, and a pad's power holds the
+# wire that it drives to the first cell behind it. Each pixel data, line
+# valid and tag pad drives one buffer in the core row nearest its pin, on a
+# net that repair leaves alone, and the buffer drives the way to the capture
+# flop. The pixel clock pad is left to the clock tree.
+set receiver_pads {u_pad_pix_data_* u_pad_pix_lval u_pad_pix_tag}
+set receiver_master sg13g2_buf_1
+set receiver_reach 60.0
 set signal_min_layer Metal2
 set signal_max_layer Metal5
 set clock_min_layer Metal3

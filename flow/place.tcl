@@ -117,15 +117,142 @@ foreach net $read_nets {
 }
 puts "Placed $read_flop_count read flops at their memory pins"
 
+# Put a receiver beside each pixel input pad
+# The buffer takes the pad's loads and sits in the free row site nearest
+# the pad's pin, among the rows within the receiver reach of the nearest
+# row; the pad's net is kept from buffering, so that it stays that short.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
+}
+
+proc free_site_near {px py width taken} {
+    global block dbu receiver_reach
+    set candidates {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set x [expr {min(max($px - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+        set step [[$row getSite] getWidth]
+        set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $step) * $step}]
+        set y_gap [expr {max([$row_box yMin] - $py, $py - [$row_box yMax], 0)}]
+        lappend candidates [list [expr {abs($x + $width / 2 - $px) + $y_gap}] $row $x $step]
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    set reach [expr {[lindex $candidates 0 0] + round($receiver_reach * $dbu)}]
+    set best {}
+    foreach candidate $candidates {
+        lassign $candidate cost row x step
+        if {$cost > $reach} {
+            break
+        }
+        set row_box [$row getBBox]
+        set y0 [$row_box yMin]
+        set y1 [$row_box yMax]
+        # Walk along the row from the nearest site until a site is free
+        for {set shift 0} {$shift <= round($receiver_reach * $dbu)} {incr shift $step} {
+            foreach along [list [expr {$x + $shift}] [expr {$x - $shift}]] {
+                if {$along < [$row_box xMin] || $along + $width > [$row_box xMax]} {
+                    continue
+                }
+                set free 1
+                foreach box $taken {
+                    if {[overlaps $box $along $y0 [expr {$along + $width}] $y1]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set total [expr {$cost + $shift}]
+                    if {$best eq "" || $total < [lindex $best 0]} {
+                        set best [list $total $row $along]
+                    }
+                    break
+                }
+            }
+            if {$free} {
+                break
+            }
+        }
+    }
+    return $best
+}
+
+set receiver_cell [$db findMaster $receiver_master]
+set receiver_width [$receiver_cell getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isPad]} {
+        set box [$inst getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set receiver_nets {}
+foreach pad [$block getInsts] {
+    set pad_name [$pad getName]
+    set matched 0
+    foreach pattern $receiver_pads {
+        if {[string match $pattern $pad_name]} {
+            set matched 1
+        }
+    }
+    if {!$matched} {
+        continue
+    }
+    set pad_pin [$pad findITerm p2c]
+    set net [$pad_pin getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        error "the pad $pad_name drives nothing"
+    }
+    set name "pixel_receiver_[string range $pad_name [string length u_pad_] end]"
+    set receiver [odb::dbInst_create $block $receiver_cell $name]
+    set receiver_net [odb::dbNet_create $block $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            $iterm disconnect
+            $iterm connect $receiver_net
+        }
+    }
+    [$receiver findITerm A] connect $net
+    [$receiver findITerm X] connect $receiver_net
+
+    lassign [pin_centre $pad_pin] px py
+    set site [free_site_near $px $py $receiver_width $taken]
+    if {$site eq ""} {
+        error "no free site for $name within reach of $pad_name"
+    }
+    lassign $site cost row x
+    set y [[$row getBBox] yMin]
+    $receiver setOrient [$row getOrient]
+    $receiver setLocation $x $y
+    $receiver setPlacementStatus FIRM
+    lappend taken [list $x $y [expr {$x + $receiver_width}] [[$row getBBox] yMax]]
+    $net setDoNotTouch 1
+    lappend receiver_nets $net
+    puts [format "%s: %s at %.1f um of its pin" $pad_name $name [expr {$cost / double($dbu)}]]
+}
+if {[llength $receiver_nets] == 0} {
+    error "no pad matches the receiver pads $receiver_pads"
+}
+puts "Placed [llength $receiver_nets] pixel input receivers beside their pads"
+
 # Place globally
 global_placement -density $place_density -routability_driven -timing_driven \
     -pad_left $place_pad_left -pad_right $place_pad_right
 
-# Free the read flops for legalization
-foreach net $read_nets {
+# Free the read flops and the receivers for legalization
+foreach net [concat $read_nets $receiver_nets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock]} {
+        if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
             $inst setPlacementStatus PLACED
         }
     }

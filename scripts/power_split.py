@@ -57,6 +57,8 @@ NAMED_ROWS = (
     (re.compile(r"^(u_scan_lockup_|scan_enable_split_|u_core\.u_scan_out_gate)"), SCAN),
     (re.compile(r"^(FILLER_|ANTENNA_|IO_FILL_|DECAP_|TAP_)"), FILL),
     (re.compile(r"^(u_pad_|IO_CORNER_|IO_BOND_)"), PADS),
+    # The layout's buffers behind the pixel input pads feed the front end's capture flops
+    (re.compile(r"^pixel_receiver_"), "fe"),
 )
 MEMORY = re.compile(r"^(u_core\.u_\w+\.u_\w+_ram\d*)\.u_mem$")
 # Names of cells that the synthesis and the layout tool make without a unit
