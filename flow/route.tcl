@@ -53,6 +53,17 @@ proc stop {message} {
     error $message
 }
 
+# Read a stage's extraction with the metal fill at both corners
+proc read_fill_extraction {stage} {
+    global results scenes
+    foreach corner {slow fast} {
+        scale_spef $results/reports/${stage}_fill.spef $corner $results/reports/${stage}_fill_$corner.spef
+    }
+    foreach {scene mode corner} $scenes {
+        read_spef -corner $scene $results/reports/${stage}_fill_$corner.spef
+    }
+}
+
 # Repair the nets that case analysis holds constant
 # test_mode and scan_en are constant in both modes, so the timer gives the
 # nets behind them, such as the test enable of every clock gate, no slew,
@@ -135,12 +146,7 @@ if {$step eq "finish"} {
     # Time the routed wires with the GDS's metal fill
     # The fill is extracted as grounded wires, which bounds its load from
     # above, so the repair below also holds once the fill is drawn.
-    foreach corner {slow fast} {
-        scale_spef $results/reports/7_route_fill.spef $corner $results/reports/7_route_fill_$corner.spef
-    }
-    foreach {scene mode corner} $scenes {
-        read_spef -corner $scene $results/reports/7_route_fill_$corner.spef
-    }
+    read_fill_extraction 7_route
     puts [format "Routed: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
     # Repair limits, setup and hold on the routed wires
@@ -169,12 +175,7 @@ if {$step eq "eco"} {
     # read up to 0.25 ns better at the slow corner than the extraction that
     # the reports and sign-off use, and the fill comes on top of that. This
     # step repairs on the repaired layout's own extraction with the fill.
-    foreach corner {slow fast} {
-        scale_spef $results/reports/7_2_repair_fill.spef $corner $results/reports/7_2_repair_fill_$corner.spef
-    }
-    foreach {scene mode corner} $scenes {
-        read_spef -corner $scene $results/reports/7_2_repair_fill_$corner.spef
-    }
+    read_fill_extraction 7_2_repair
     puts [format "Repaired layout with fill: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
     # Repair the late paths, then mend hold
