@@ -214,7 +214,9 @@ foreach pad [$block getInsts] {
     }
     set name "pixel_receiver_[string range $pad_name [string length u_pad_] end]"
     set receiver [odb::dbInst_create $block $receiver_cell $name]
-    set receiver_net [odb::dbNet_create $block $name]
+    # The net takes a name of its own, since a netlist may not give a wire
+    # and a cell one name
+    set receiver_net [odb::dbNet_create $block "${name}_out"]
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] ne $pad} {
             $iterm disconnect
