@@ -183,3 +183,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 53.07%
      - 62,603 placed
+   * - :doc:`r17_release_1_4`
+     - 173b228
+     - ``make signoff`` from a clean checkout (sign-off run clean13): release 1.4 with the reset tree planner's clear detours and a buffer beside each pixel input pad
+     - +0.265
+     - 0.00
+     - +0.137
+     - 5,834 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 53.25%
+     - 62,998 placed
