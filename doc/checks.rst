@@ -236,12 +236,11 @@ to the pins and drops the specify blocks, and pad pins get their direction.
 Status
 ------
 
-On the final layout of run r16 (release 1.4, ``make signoff`` in a clean
-checkout of commit 53d67cf) 11 of the 14 checks passed and three failed:
-``own-power`` on the pad power, and ``own-reset-tree`` and
-``own-reset-crosstalk`` on one upper net of the core reset tree. The pad
-power now stands in ``signoff/pending``, so ``own-power`` reports it as
-open. Release 1.3 (run r15) passed all 14, run r14 had failed
+On the final layout of run r17 (release 1.4, ``make signoff`` in a clean
+checkout of commit 173b228) all 14 checks passed. Run r16 (commit 53d67cf)
+had failed three: ``own-power`` on the pad power, and ``own-reset-tree``
+and ``own-reset-crosstalk`` on one upper net of the core reset tree.
+Release 1.3 (run r15) passed all 14, run r14 had failed
 ``own-reset-tree`` on depth (22 buffers against the bound of 20 of that
 time), release 1.2 (run r13) passed all 14, and releases 1.0.1 and 1.1
 (runs r11 and r12) had failed ``own-reset-crosstalk`` on three reset nets.
@@ -255,14 +254,14 @@ time), release 1.2 (run r13) passed all 14, and releases 1.0.1 and 1.1
    * - Plan
      - Passed
    * - Utilization
-     - 53.07%
+     - 53.25%
    * - Clock gating
      - 98.6% of 9,338 flip-flops
    * - Power
-     - Failed on one target: pads 4.602 mW against at most 4.596. Met:
-       standard cells 44.563 mW (at most 45.6), in all 98.899 mW (at most
-       100), memories 49.734 mW (at most 49.735), idle standard cells
-       1.716 mW, 3.85% of the workload's
+     - Passed: standard cells 44.790 mW (at most 45.6), in all 99.111 mW
+       (at most 100), memories 49.735 mW (at most 49.735), pads 4.587 mW
+       (at most 4.596), idle standard cells 1.924 mW, 4.30% of the
+       workload's
    * - Spares
      - 186.7 um from the farthest core point, all 108 groups free and tied off
    * - TopMetal2
@@ -270,8 +269,8 @@ time), release 1.2 (run r13) passed all 14, and releases 1.0.1 and 1.1
    * - Clock slew
      - No SDC sets a clock-path limit, so the check does not apply
    * - Timing after fill
-     - ``func`` setup +0.065 ns at slow (+0.139 ns without fill), hold
-       +0.142 ns at fast (+0.138 ns without), in the flow's reports
+     - ``func`` setup +0.153 ns at slow (+0.265 ns without fill), hold
+       +0.140 ns at fast (+0.137 ns without), in the flow's reports
    * - Reset outputs
      - Passed
    * - Scan flush
@@ -279,12 +278,11 @@ time), release 1.2 (run r13) passed all 14, and releases 1.0.1 and 1.1
    * - Pin list
      - Passed, the committed list matches all 78 pads
    * - Reset trees
-     - Failed: ``core_reset_net_repeater_7`` routed to 1,161 um against
-       450 um. Otherwise core 1,556 buffers, 20 deep, latest release edge
-       3.272 ns at slow, pixel 85, 8 deep, at most 8 loads a net, no other
-       buffer, recovery +4.137 ns at slow and removal +0.476 ns at fast
+     - Passed: core 1,542 buffers, 20 deep, latest release edge 2.967 ns
+       at slow, pixel 92, 8 deep, at most 8 loads a net, no other buffer,
+       longest upper nets 442 um (core) and 256 um (pixel) against 450 um,
+       recovery +4.342 ns at slow and removal +0.452 ns at fast
    * - Reset crosstalk
-     - Failed: ``core_reset_net_repeater_7`` at 0.68 of the supply in the
-       estimate (2.1% at fast in ``make reset-glitch``)
+     - Passed, no net flagged by the estimate
    * - Mutant proofs
-     - Passed, 13 jobs decided as expected (17 on the RTL of release 1.4 in run mutproof16, with the jobs of the new survivor 17)
+     - Passed, 17 jobs decided as expected, the jobs of survivor 17 among them

@@ -22,14 +22,15 @@ r13), and those marked r11 from release 1.0.1 (run r11, sign-off runs
 command's port, slack and limit checks pass on release 1.3 at every
 corner.
 
-Release 1.4 (run r16, commit 53d67cf) changes the function in two places
+Release 1.4 (run r17, commit 173b228) changes the function in two places
 that concern you: ``scan_en`` acts only while ``test_mode`` is high (Scan
 test), and a block whose last line ends after the zone packet before it
 gets its zone packet (interface specification, Order and arbitration).
 Its pads, pins, supplies, clocks and port timing constraints are those of
-release 1.3. Its layout is new and has three open own checks (the README,
-Open items), so it is not handed off yet, and the figures below remain
-release 1.3's unless marked r16.
+release 1.3. Its layout is new, with a buffer in the core beside each
+pixel data, line valid and tag pad. It has no release note yet (the
+README, Open items), and the figures below remain release 1.3's unless
+marked r17.
 
 Pads and bond pads
 ------------------

@@ -11,37 +11,29 @@ It has 78 pads and 12 SRAM macros.
 
 ![Chip layout](runs/final.png)
 
-The picture is the sealed, filled GDS of release 1.4 (run r16): the seal
+The picture is the sealed, filled GDS of release 1.4 (run r17): the seal
 ring, the pad ring with its bond pads, the history macros at the top, the
 calibration and log row under them, the labeler's memory in the middle,
 the column-record macros at the bottom left and the power mesh over the
 core.
 
-**State: routed, filled and sealed; not signed off; release 1.4 has open
-own checks.** Release 1.4 mends four faults found against the interface
-specification (`doc/design_review.rst`, Release 1.4 findings): a block
-whose last line ends after the zone packet before it now gets its zone
-packet, the labeler meets the 64-cycle rule and keeps labels free above
-16 runs, and `scan_en` acts only while `test_mode` is high. It is laid out
-again from synthesis, at a placement density of 0.5 and with an ECO on the
-repaired layout's extraction with fill (run r16). `make signoff` from a
-clean checkout of commit 53d67cf (run r16, sign-off run clean12) gives
-SIGNOFF OPEN, with the mutant bar as the one open item under its 'tool:'
-row; every other check of the sign-off command passes (28 passed; `lock`
-passes on a clone of the same commit beside the locked files, run
-lock16), `record` among them. Three of the project's fourteen own checks fail on this
-layout: `own-reset-tree` and `own-reset-crosstalk` on one upper net of the
-core reset tree routed to 1,161 um round a history memory
-(`core_reset_net_repeater_7`, bound 450 um, 0.68 of the supply in the
-layout tool's crosstalk estimate), and `own-power` on the pad power
-(4.602 mW against release 1.2's 4.596 mW, from longer wires behind the
-pixel pads), so the make target ends with status 2 and release 1.4 is not
-a hand-off until they are mended (Open items). Commit 444e6d6, after the
-run, mends the reset tree planner; a trial passes both reset checks, and
-no release run has built it yet. Since the verdict is not
-SIGNOFF PASS, the design is not signed off. See
-[tools/README.rst](tools/README.rst) for the team tools that run each
-step.
+**State: routed, filled and sealed; not signed off.** Release 1.4 mends
+four faults found against the interface specification
+(`doc/design_review.rst`, Release 1.4 findings): a block whose last line
+ends after the zone packet before it now gets its zone packet, the
+labeler meets the 64-cycle rule and keeps labels free above 16 runs, and
+`scan_en` acts only while `test_mode` is high. It is laid out again from
+synthesis, at a placement density of 0.5, with a buffer beside each pixel
+input pad and an ECO on the repaired layout's extraction with fill.
+`make signoff` from a clean checkout of commit 173b228 (run r17, sign-off
+run clean13) gives SIGNOFF OPEN, with the mutant bar as the one open item
+under its 'tool:' row; every other check of the sign-off command passes
+(28 passed, `record` among them; `lock` passes on a clone of the same
+commit beside the locked files, run lock17), and all fourteen of the
+project's own checks pass. Since the verdict is not SIGNOFF PASS, the
+design is not signed off. Release 1.4's release note and hand-off views
+are not written (Open items). See [tools/README.rst](tools/README.rst) for
+the team tools that run each step.
 
 ## Releases
 
@@ -51,17 +43,19 @@ step.
 | 1.1 | 1.0.1 with the alarm held 16 cycles, as a metal-only ECO | dae3fb7 | run r12 |
 | 1.2 | The alarm hold in the RTL, repeated reset trees, all flops on the chains, all spare groups free | 72da0dd | run r13 |
 | 1.3 | 1.2 at lower power: clock gates on the labeler's flags and captures, the history captures, the FIFO entries and the formatter's tables; the spare tree stopped; reset repeaters planned round the macros | f2475f5 | run r15 (the layout of run r14, commit 60d9817) |
-| 1.4 (open) | 1.3 with the zone packet rule of the interface, the labeler's back end above 16 runs and the scan enables behind the test enable cell; three own checks open | 53d67cf | run r16 |
+| 1.4 | 1.3 with the zone packet rule of the interface, the labeler's back end above 16 runs and the scan enables behind the test enable cell; receivers at the pixel pads | 173b228 | run r17 (run r16 at 53d67cf failed three own checks) |
 
 Each release is rebuilt from its own commit, in a checkout of its own:
 `git clone` the repository, `git checkout` the commit, link or create an
 empty `build/`, and run `make signoff` there. Release 1.0.1's commit runs
 `make signoff` as its release did; at release 1.1's commit `make signoff`
 rebuilds the 1.0.1 layout and applies the ECO. A rebuild is judged by the
-SHA-256 checksums of its final DEF and GDS, which the release note of that
-commit (`doc/release.rst`) lists; release 1.4, whose release note is not
-written while its own checks are open, has its final DEF checksum in the
-run r16 record (`bd3e681769a71ae4`). The benches and cases of those commits
+SHA-256 checksum of its final DEF, which the release note of that commit
+(`doc/release.rst`) lists with the GDS's (the GDS's library and cell
+records carry the time they were written, so a rebuild's GDS checksum
+differs while its shapes do not); release 1.4, which has no release note
+yet (Open items), has its final DEF checksum in the run r17 record
+(`1383b5ede85988a2`). The benches and cases of those commits
 are older than today's (the alarm hold), so a sign-off run of an older
 commit is compared with its own record, not with today's tests.
 
@@ -79,80 +73,61 @@ in commit 26c573a (the zone packet rule) and the labeler above
 a fault that the design review's Release 1.4 findings name with its
 test; the labeler at 12 runs, the chip's size, is unchanged. The routed
 chip has a 2.92 mm square die (8,526,400 um2, the locked outline), a core
-of 2,227.20 by 2,226.42 um and 53.07% core utilization (cells and macros,
+of 2,227.20 by 2,226.42 um and 53.25% core utilization (cells and macros,
 without filler and decap). An RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
 ## Targets and results
 
-Every figure below is of release 1.4 and comes from run r16: the sign-off
-run clean12 of `make signoff` in a clean checkout of commit 53d67cf, and
+Every figure below is of release 1.4 and comes from run r17: the sign-off
+run clean13 of `make signoff` in a clean checkout of commit 173b228, and
 the project's own checks of the same run, unless its row names another
 run. Release 1.3's figure (run r15) stands in brackets where it moved.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.140 ns setup slack in `func` (`stage2_leaving_select` to `out_data` of the column unit; 1.3: +0.373), +1.666 ns at typical and +2.438 ns at fast (a `scan_in` input to a scan pin); +3.563 ns in `shift` (40 ns), a reset path from `rst_n` (1.3: +3.508) | r16, clean12, 53d67cf |
-| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.138 ns at fast (1.3: +0.079), +0.244 ns at typical, +0.386 ns at slow | r16, clean12, 53d67cf |
-| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r16, clean12, 53d67cf |
-| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, 53d67cf |
-| Alarm hold | At least 16 cycles after the last thin pair | High from 19 to 34 cycles after each such read in every cycle that the core alarm bench checks; no pulse under 16 cycles in the bench runs | `make alarm-test` and sign-off `bench`, r16, 53d67cf |
-| Zone packets | A block whose last line ends after the packet before it gets its packet | Extra case `shortblocks` passes on the chip bench (it failed on release 1.3 with 6 of 15 zone packets missing) | sign-off `bench` extra bench and `make short-blocks-test`, 53d67cf |
+| Core clock | 8.51 ns at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | +0.265 ns setup slack in `func` (`scan_in[1]` to a scan pin of the labeler; 1.3: +0.373), +1.748 ns at typical and +2.545 ns at fast (the same path); +3.555 ns in `shift` (40 ns; 1.3: +3.508) | r17, clean13, 173b228 |
+| Hold | No negative slack at slow and fast, 50 ps uncertainty | +0.137 ns at fast (1.3: +0.079), +0.235 ns at typical, +0.389 ns at slow | r17, clean13, 173b228 |
+| Throughput | 512 core cycles per 1,024-pixel line | 512 (`FIGURE line_cycles` of the workload run) | r17, clean13, 173b228 |
+| Alarm latency | At most 24 cycles from the FIFO read | 19 cycles | `make alarm-test` in `make check`, 173b228 |
+| Alarm hold | At least 16 cycles after the last thin pair | High from 19 to 34 cycles after each such read in every cycle that the core alarm bench checks; no pulse under 16 cycles in the bench runs | `make alarm-test` and sign-off `bench`, r17, 173b228 |
+| Zone packets | A block whose last line ends after the packet before it gets its packet | Extra case `shortblocks` passes on the chip bench (it failed on release 1.3 with 6 of 15 zone packets missing) | sign-off `bench` extra bench and `make short-blocks-test`, 173b228 |
 | Labeler merge | One cycle | One cycle, by design | |
-| Labeler size | `MAX_RUNS` 12 to 32, line ends 64 core cycles apart | The wide cases at 32 runs pass (`linespacing`, `alternate`, `turnover` failed on release 1.3); at 12 runs the unit is proven equal to release 1.3's | `make wide-cases-test` and `make unit-equiv` in `make check`, 53d67cf |
-| Size | About 31,000 cells | 41,510 synthesized logic cells at `MAX_RUNS` = 12 (42,594 cells as sign-off counts them; 1.3: 40,193 and 41,339); 62,603 placed cells without fill | r16, clean12, 53d67cf |
-| Clock gating | At least 90% of flops behind gates | 98.6% of 9,338 (1.3: 98.5% of 8,788) | r16 own checks, 53d67cf |
-| Standard-cell power | At most 45.6 mW on the workload at typical (release 1.3), 16% below release 1.2's | 44.563 mW (1.3: 43.127); by unit and kind in `runs/power_r16.rst` | r16, clean12, 53d67cf |
-| Total power | At most 100.0 mW on the workload, memories and pads not above release 1.2's | 98.899 mW (97.454); memories 49.734 mW (bound 49.735); pads 4.602 mW, **over** the bound of 4.596 mW (open) | r16, clean12, 53d67cf |
-| Idle power | Idle standard cells at most 4.00 mW and 15% of the workload's | 1.716 mW (1.3: 1.607 mW), 3.85% of the workload's 44.563 mW | r16 own checks, 53d67cf |
-| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 53.07% (band 50% to 54%) | r16, clean12 and own checks, 53d67cf |
-| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets above Metal5 and no supply above TopMetal2; sign-off `routing` (0 opens, shorts and rule violations over 62,411 signal nets) and `grid` pass | r16, clean12, 53d67cf |
-| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.790% (9.48 mV), `VSS` 0.593% (7.12 mV) at 98.9 mW (1.3: 0.827% and 0.602% at 97.5 mW); at 1.25 times that power 0.988% and 0.741%, against 2% | r16, clean12, 53d67cf |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um | r16 own checks, 53d67cf |
-| Spare cells | No core point farther than 200 um from a group | 186.7 um; all 108 groups free and tied off, their clock tree stopped behind a tied-off gate | r16 own checks, 53d67cf |
-| Scan | Four chains, full scan; `scan_en` of no effect with `test_mode` low | 2,334 or 2,335 flops a chain, all 9,338 flops of the design, 256-bit flush clean in each; no clock branch ends on a synchronizer's first stage; the placed netlist equals the RTL with only `test_mode` held low | r16 own checks, sign-off `crossings` and `make equiv`, 53d67cf |
-| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 246,412 instances; the stricter antenna deck (`make antenna-strict`) was started on the release build and stopped unfinished after 41 minutes, so it has no result for release 1.4; with the fill extracted as grounded wires, `func` setup +0.065 ns at slow and hold +0.142 ns at fast in the flow's reports | r16, clean12 and own checks, 53d67cf |
-| Equivalence | The final netlist equal to the RTL | Sign-off `equiv` and `rtl` pass (`rtl` with 219 of 31,291 compare points on 20,000 random cycles, as its note states); the equivalence checker proves the placed netlist equal to the RTL with only `test_mode` held low, in CI. Of the RTL changes since release 1.2, the landing checks prove the labeler at 12 runs equal to its RTL at commit df3a82d, which already holds its record-capture change, and the FIFO equal to release 1.2's, gates counted as enables. Release 1.3's formatter was proven equal to release 1.2's (`make equiv-out` at commit 637a5d9); release 1.4 changes its zone logic, which the bench checks. The history captures of the column update and the labeler's record capture rest on the memory read bench's assertions by address, as the release 1.3 rules allowed | r16, clean12, 53d67cf |
-| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each (`gatesim` 12 of 12), and the extra benches `highlabels`, `shortblocks` and `linespacing` on the RTL; 99.3% of lines, 98.5% of branches by the locked bench alone | r16, clean12, 53d67cf |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30); survivors 11, 14, 17, 19, 22 and 25 of release 1.4's draw, 17 (`scan_en` stuck at 1 at the test enable cell) new in place of release 1.3's 20; control 100% (20 of 20) with the extra benches, 95% (19 of 20) by the locked benches alone, which is what a release counts; open, with the four undecided survivors decided by the own proofs (run mutproof16) | r16, clean12, 53d67cf |
-| Reset trees | Asynchronous assertion, release through a synchronizer per domain | Core tree 1,556 buffers and repeaters, 20 deep (own bound 22), pixel tree 85, 8 deep, at most 8 loads a net; latest release edge 3.272 ns after the reset mux at slow against the own budget of 5.66 ns; recovery +4.137 ns at slow, removal at fast +0.522 ns on the core tree and +0.476 ns on the pixel tree; **open**: upper net `core_reset_net_repeater_7` routed to 1,161 um against the own bound of 450 um, round the west end of `u_hist_ram2` | r16 own checks, 53d67cf |
-| Reset crosstalk, simulated | No load input over 30% of the supply, no load output over 10% | Release 1.4's flagged net `core_reset_net_repeater_7` (1,161 um) 2.1% at fast, output 0.0%, on the build of commit edcbe95, whose final DEF is clean12's (SHA-256 bd3e681769a71ae4); the own check `own-reset-crosstalk`, which fails on any net that the layout tool's estimate flags, is **open** on `core_reset_net_repeater_7` (0.68 of the supply in the estimate) | `make reset-glitch` and own checks, r16, 53d67cf |
+| Labeler size | `MAX_RUNS` 12 to 32, line ends 64 core cycles apart | The wide cases at 32 runs pass (`linespacing`, `alternate`, `turnover` failed on release 1.3); at 12 runs the unit is proven equal to release 1.3's | `make wide-cases-test` and `make unit-equiv` in `make check`, 173b228 |
+| Size | About 31,000 cells | 41,510 synthesized logic cells at `MAX_RUNS` = 12 (42,594 cells as sign-off counts them; 1.3: 40,193 and 41,339); 62,998 placed cells without fill | r17, clean13, 173b228 |
+| Clock gating | At least 90% of flops behind gates | 98.6% of 9,338 (1.3: 98.5% of 8,788) | r17 own checks, 173b228 |
+| Standard-cell power | At most 45.6 mW on the workload at typical (release 1.3), 16% below release 1.2's | 44.790 mW (1.3: 43.127); by unit and kind in `runs/power_r17.rst` | r17, clean13, 173b228 |
+| Total power | At most 100.0 mW on the workload, memories and pads not above release 1.2's | 99.111 mW (97.454); memories 49.735 mW (bound 49.735); pads 4.587 mW (bound 4.596), with a buffer beside each pixel input pad | r17, clean13, 173b228 |
+| Idle power | Idle standard cells at most 4.00 mW and 15% of the workload's | 1.924 mW (1.3: 1.607 mW), 4.30% of the workload's 44.790 mW | r17 own checks, 173b228 |
+| Die | Square, 78 pads, core utilization 52% | 2.92 mm die (8,526,400 um2, at the locked goal), 2.227 mm core, 53.25% (band 50% to 54%) | r17, clean13 and own checks, 173b228 |
+| Layers | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | 0 signal nets above Metal5 and no supply above TopMetal2; sign-off `routing` (0 opens, shorts and rule violations over the routed signal nets, 6.76 m of wire) and `grid` pass | r17, clean13, 173b228 |
+| Static IR drop | 1.6% at the workload's power (2% at 1.25 times) | `VDD` 0.812% (9.75 mV), `VSS` 0.610% (7.32 mV) at 99.1 mW (1.3: 0.827% and 0.602% at 97.5 mW); at 1.25 times that power 1.015% and 0.762%, against 2% | r17, clean13, 173b228 |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | 0 spaces under 5 um | r17 own checks, 173b228 |
+| Spare cells | No core point farther than 200 um from a group | 186.7 um; all 108 groups free and tied off, their clock tree stopped behind a tied-off gate | r17 own checks, 173b228 |
+| Scan | Four chains, full scan; `scan_en` of no effect with `test_mode` low | 2,334 or 2,335 flops a chain, all 9,338 flops of the design, 256-bit flush clean in each; no clock branch ends on a synchronizer's first stage; the placed netlist equals the RTL with only `test_mode` held low | r17 own checks, sign-off `crossings` and `make equiv`, 173b228 |
+| Tapeout | Seal ring and fill in the GDS, DRC and LVS clean, timing after fill | Seal ring and fill in; DRC (the kit's 863 main, extra and density rules) 0 violations, and LVS clean over 247,117 instances; the stricter antenna deck (`make antenna-strict`) 0 markers in 57 minutes on a build of the same commit whose GDS differs from the release run's only in the time stamps of its records; with the fill extracted as grounded wires, `func` setup +0.153 ns at slow and hold +0.140 ns at fast in the flow's reports | r17, clean13 and own checks, 173b228 |
+| Equivalence | The final netlist equal to the RTL | Sign-off `equiv` and `rtl` pass (`rtl` with 216 of 31,291 compare points on 20,000 random cycles, as its note states); the equivalence checker proves the placed netlist equal to the RTL with only `test_mode` held low, in CI. Of the RTL changes since release 1.2, the landing checks prove the labeler at 12 runs equal to its RTL at commit df3a82d, which already holds its record-capture change, and the FIFO equal to release 1.2's, gates counted as enables. Release 1.3's formatter was proven equal to release 1.2's (`make equiv-out` at commit 637a5d9); release 1.4 changes its zone logic, which the bench checks. The history captures of the column update and the labeler's record capture rest on the memory read bench's assertions by address, as the release 1.3 rules allowed | r17, clean13, 173b228 |
+| Testbench | Every run passes, 90% line and branch coverage | 6 runs pass on the RTL and on both netlists from four starts each (`gatesim` 12 of 12), and the extra benches `highlabels`, `shortblocks` and `linespacing` on the RTL; 99.3% of lines, 98.5% of branches by the locked bench alone (99.6% and 98.8% with the extra benches) | r17, clean13, 173b228 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 80% (24 of 30); survivors 11, 14, 17, 19, 22 and 25 of release 1.4's draw, 17 (`scan_en` stuck at 1 at the test enable cell) new in place of release 1.3's 20; control 100% (20 of 20) with the extra benches, 95% (19 of 20) by the locked benches alone, which is what a release counts; open, with the four undecided survivors decided by the own proofs (run mutproof16, and `make mutant-proofs` in run r17: 17 of 17) | r17, clean13, 173b228 |
+| Reset trees | Asynchronous assertion, release through a synchronizer per domain | Core tree 1,542 buffers and repeaters, 20 deep (own bound 22), pixel tree 92, 8 deep, at most 8 loads a net; latest release edge 2.967 ns after the reset mux at slow against the own budget of 5.66 ns; recovery +4.342 ns at slow, removal at fast +0.452 ns on the core tree and +0.472 ns on the pixel tree; longest upper net 442 um on the core tree and 256 um on the pixel tree, against the own bound of 450 um | r17 own checks, 173b228 |
+| Reset crosstalk | No load input over 30% of the supply, no load output over 10% | The layout tool's estimate flags no set or reset net of release 1.4 (`own-reset-crosstalk`), so no net needed a simulation; run r16's flagged net `core_reset_net_repeater_7` (1,161 um, not in this layout) simulated at 2.1% at fast in `make reset-glitch` | r17 own checks, 173b228; r16 |
 
 The static drop is a linear analysis, so at 1.25 times the workload's power
 it is 1.25 times the figure above.
 
 ## Open items
 
-- Reset tree: the core tree's upper net `core_reset_net_repeater_7` runs
-  from `core_reset_repeater_7` (1,264, 1,988 um), below `u_hist_ram2`, to
-  `core_reset_repeater_6` (1,277, 2,242 um), in the history channel above
-  it. The two stand 266 um apart, but no signal wire crosses the memory
-  upright, and the router took the net round the memory's west end,
-  1,161 um against the bound of 450 um. The tree planner's detour round a
-  macro did not place these two repeaters on one side of it. The layout
-  tool's crosstalk estimate gives the net 0.68 of the supply, so
-  `own-reset-tree` and `own-reset-crosstalk` fail (run r16), while the
-  simulated glitch is 2.1% at fast. The tree planner had taken the chain
-  round the nearest end of `u_log_ram0`, whose own upright leg crossed
-  `u_hist_ram2`; commit 444e6d6 plans only round an end whose leg is clear.
-  A trial of the release 1.4 sources with it passes both checks (longest
-  upper net 309 um), but no release run has built it yet, so the layout,
-  the figures above and `runs/signoff.csv` remain run r16's, and a
-  release run at a commit after 444e6d6 must record its own figures
-  first.
-- Pad power: 4.602 mW against release 1.2's 4.596 mW, so `own-power`
-  fails on that bound while every other power target is met. Against
-  release 1.3's layout rebuilt from commit 637a5d9 (97.454 mW, the r15
-  figure), the 8.6 uW come from the switching power of the nets behind
-  the `pix_data` input pads (+8.1 uW over pads 0 to 7, -1.6 uW over 10 to
-  14) and the `out_clk` pad's internal power (+1.0 uW): the placement at
-  0.5 moved the first cells behind the pads away from them (311, 333 and
-  215 um of wire behind `pix_data` 3, 5 and 7, against 40, 56 and 27 um). The bound stands.
+- Release 1.4 has no release note, and the integration notes keep
+  release 1.3's figures with a paragraph on what 1.4 changes: the
+  revision mends four faults and signs off again, and release 1.3 remains
+  the last hand-off. The hand-off views are written by `make signoff`
+  (run r17) but were not checked back (`make views-check`) or entered in
+  a release note.
 - Mutants: 24 of 30 caught against 26. Four survivors lie in classes that
   the sign-off command sets aside or proves, but its proofs end undecided
   under a 20 s CPU limit, which `patience = 10` does not raise (runs mut4
-  to mut8, r13 to r16, with the same six survivors). The project's own
+  to mut8, r13 to r17, with the same six survivors). The project's own
   proofs (`make mutant-proofs`, `doc/mutant_proofs.rst`) decide all four:
   none changes an output with `test_mode` at 0, and the two scan mutants
   (`scan_en` stuck at 1 at the pad and at the test enable cell) differ
@@ -163,19 +138,19 @@ it is 1.25 times the figure above.
   20 of 20 with the extra benches, which a release run does not count, so
   there it reads 19 of 20 (95%, against the bar of 70%).
 - `signoff run --release` fails on the mutant bar, since nothing may stay
-  open at a release: on the build of the clean run (run r16, sign-off run
-  release16) it ends SIGNOFF FAIL with 28 passed and the mutant bar failed,
+  open at a release: on the build of the clean run (run r17, sign-off run
+  release17) it ends SIGNOFF FAIL with 28 passed and the mutant bar failed,
   as for releases 1.0.1, 1.2 and 1.3.
 - Timing after fill rests on the own check `own-fill-timing`. The sign-off
   command's extraction leaves a DEF's `FILLS` out, and it reads the fill
   only as a special net, which fails its placement check on the cells
-  under the fill (run r08). On release 1.4 the margin is +0.065 ns at slow.
-- Crosstalk is not a sign-off check. The layout tool's estimate flags one
-  reset net of release 1.4 (above), and a transistor-level simulation
-  (`make reset-glitch`, outside CI) gives the answer for it, as for the
-  nets that the estimate flagged in release 1.1 and the longest upper
-  reset nets of releases 1.2 and 1.3 (see the integration notes, Power-up
-  and reset).
+  under the fill (run r08). On release 1.4 the margin is +0.153 ns at slow.
+- Crosstalk is not a sign-off check. The layout tool's estimate flags no
+  set or reset net of release 1.4 (run r17); a transistor-level
+  simulation (`make reset-glitch`, outside CI) gave the answer for the
+  nets that the estimate flagged in release 1.1 and run r16 and for the
+  longest upper reset nets of releases 1.2 and 1.3 (see the integration
+  notes, Power-up and reset), and was not run on release 1.4's layout.
 - The configurations above `MAX_RUNS` = 16 are checked in simulation
   only: the chip is built at 12, and at 32 the labeler synthesizes to
   about 56,400 cells alone, with no layout.
