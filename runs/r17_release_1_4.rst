@@ -143,3 +143,6 @@ mutant bar alone, 28 passed. ``signoff run --only lock`` on a clone of
 173b228 beside the locked files (``lock17``) passes 3 of 3. ``make check``
 in the release clone passes 12 of 12. ``make antenna-strict`` on the GDS
 of trial ``rx2`` (the same shapes) found 0 markers in 57 minutes.
+``make views-check`` on the release build passes: the placer reads the
+LEF and the netlist, and 30 timing figures of the views agree with
+sign-off run ``clean13``.

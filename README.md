@@ -31,8 +31,8 @@ under its 'tool:' row; every other check of the sign-off command passes
 (28 passed, `record` among them; `lock` passes on a clone of the same
 commit beside the locked files, run lock17), and all fourteen of the
 project's own checks pass. Since the verdict is not SIGNOFF PASS, the
-design is not signed off. Release 1.4's release note and hand-off views
-are not written (Open items). See [tools/README.rst](tools/README.rst) for
+design is not signed off. Release 1.4 has no release note yet (Open
+items). See [tools/README.rst](tools/README.rst) for
 the team tools that run each step.
 
 ## Releases
@@ -122,8 +122,9 @@ it is 1.25 times the figure above.
   release 1.3's figures with a paragraph on what 1.4 changes: the
   revision mends four faults and signs off again, and release 1.3 remains
   the last hand-off. The hand-off views are written by `make signoff`
-  (run r17) but were not checked back (`make views-check`) or entered in
-  a release note.
+  (run r17), and `make views-check` on its build passes (the placer reads
+  the LEF and the netlist, and 30 timing figures of the views agree with
+  sign-off run clean13), but no release note lists them.
 - Mutants: 24 of 30 caught against 26. Four survivors lie in classes that
   the sign-off command sets aside or proves, but its proofs end undecided
   under a 20 s CPU limit, which `patience = 10` does not raise (runs mut4
