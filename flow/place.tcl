@@ -121,8 +121,9 @@ puts "Placed $read_flop_count read flops at their memory pins"
 # The buffer takes the pad's loads and sits in the free row site nearest
 # the pad's pin, among the rows within the receiver reach of the nearest
 # row; the pad's net is kept from buffering, so that it stays that short.
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
+# The centre of an instance or a pin
+proc location {object} {
+    set box [$object getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -155,6 +156,7 @@ proc free_site_near {px py width taken} {
         set y1 [$row_box yMax]
         # Walk along the row from the nearest site until a site is free
         for {set shift 0} {$shift <= round($receiver_reach * $dbu)} {incr shift $step} {
+            set free 0
             foreach along [list [expr {$x + $shift}] [expr {$x - $shift}]] {
                 if {$along < [$row_box xMin] || $along + $width > [$row_box xMax]} {
                     continue
@@ -226,7 +228,7 @@ foreach pad [$block getInsts] {
     [$receiver findITerm A] connect $net
     [$receiver findITerm X] connect $receiver_net
 
-    lassign [pin_centre $pad_pin] px py
+    lassign [location $pad_pin] px py
     set site [free_site_near $px $py $receiver_width $taken]
     if {$site eq ""} {
         error "no free site for $name within reach of $pad_name"
@@ -297,11 +299,6 @@ proc clock_branch {flop} {
         set net [$input getNet]
     }
     return unknown
-}
-
-proc location {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Collect the scan flops
