@@ -146,3 +146,11 @@ of trial ``rx2`` (the same shapes) found 0 markers in 57 minutes.
 ``make views-check`` on the release build passes: the placer reads the
 LEF and the netlist, and 30 timing figures of the views agree with
 sign-off run ``clean13``.
+
+After the run
+-------------
+
+Commit 12c3f4a, after the run, lets the receiver code take a pin's centre
+from the placement script's ``location`` procedure instead of a copy of
+it. ``make place`` with it writes a placed DEF and netlist byte-identical
+to this run's (``5_place.def`` SHA-256 ``67179ba8c5cd513c``).
