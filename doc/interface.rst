@@ -313,10 +313,12 @@ labeler has not yet combined into the survivor's. It combines them in the
 background after the line's flushes, at about four core cycles a label, so
 a merged-away label is free within about 3 x ``MAX_RUNS`` + 4 x ``M`` core
 cycles of the line's end, ``M`` being the labels merged away in that line.
-Above ``MAX_RUNS`` = 16 a merged-away label is free at once, and a closed
-record gives up its label when it enters the labeler's record queue, within
-about ``MAX_RUNS`` + 2 core cycles of the line's end. Once lines have stopped
-and every record has been sent, ``FREE_LABELS`` is 64 less the number of
+Above ``MAX_RUNS`` = 16 the labels merged away in a line are given back one
+a cycle from the merge, after any closed record's label, so all are free
+within about 2 x ``MAX_RUNS`` + 2 core cycles of the line's end, and a
+closed record gives up its label when it enters the labeler's record queue,
+within about ``MAX_RUNS`` + 2 core cycles of the line's end. Once lines have
+stopped and every record has been sent, ``FREE_LABELS`` is 64 less the number of
 components with a run in the last line.
 
 When a write takes effect

@@ -139,8 +139,10 @@ every 12 cycles, 2 cycles each) and a combination still running at the swap
 takes 4, so the 64 cycles between line ends hold the flush of 16 runs. Above
 ``MAX_RUNS`` = 16 the labeler therefore keeps each label's partial record in
 flops and joins a new run with the records of every label it merges in the
-cycle after the merge. A merged-away label is free at once. At the swap each
-closing label's record is written, one a cycle, into the 64x64 used as a
+cycle after the merge. The labels merged away in a line are given back one
+a cycle from the merge, after any closed record's label, so all are free
+within about 2 x ``MAX_RUNS`` + 2 core cycles of the line's end. At the swap
+each closing label's record is written, one a cycle, into the 64x64 used as a
 queue of ``MAX_RUNS`` + 8 closed records in line order, and its label is
 returned in the same cycle, so the background work takes about
 ``MAX_RUNS`` + 2 core cycles a line and up to 2 x ``MAX_RUNS`` memory cycles

@@ -886,7 +886,7 @@ module ccl_unit #(
 
         // Join the run with the records of every merged label
         // All merged labels are added in one join, so a merged-away label
-        // holds nothing afterwards and is freed at once. The first line is
+        // holds nothing afterwards and can be given back. The first line is
         // compared by age against the current line, modulo 4,096.
         always_comb begin
             logic [9:0]  left_node [128];
