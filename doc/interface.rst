@@ -317,7 +317,7 @@ Above ``MAX_RUNS`` = 16 the labels merged away in a line are given back one
 a cycle from the merge, after any closed record's label, so all are free
 within about 2 x ``MAX_RUNS`` + 2 core cycles of the line's end, and a
 closed record gives up its label when it enters the labeler's record queue,
-within about ``MAX_RUNS`` + 2 core cycles of the line's end. Once lines have
+within about ``MAX_RUNS`` + 5 core cycles of the line's end. Once lines have
 stopped and every record has been sent, ``FREE_LABELS`` is 64 less the number of
 components with a run in the last line.
 

@@ -144,9 +144,12 @@ a cycle from the merge, after any closed record's label, so all are free
 within about 2 x ``MAX_RUNS`` + 2 core cycles of the line's end. At the swap
 each closing label's record is written, one a cycle, into the 64x64 used as a
 queue of ``MAX_RUNS`` + 8 closed records in line order, and its label is
-returned in the same cycle, so the background work takes about
-``MAX_RUNS`` + 2 core cycles a line and up to 2 x ``MAX_RUNS`` memory cycles
-(a write for each closed record and a read for each record sent). Live
+returned in the same cycle. A record read goes before a write, so a record
+that the output formatter takes reaches it three cycles later, and each
+read holds the writes back by a cycle. The writes of a line so end within
+about ``MAX_RUNS`` + 5 core cycles of the swap, and the background work takes
+up to 2 x ``MAX_RUNS`` memory cycles a line (a write for each closed record
+and a read for each record sent). Live
 labels are then the previous line's, the current line's and the closed ones
 not yet queued, at most 64 at 32 runs. While the queue is full, closed
 records keep their labels in the flops and new runs that find no label are

@@ -852,6 +852,7 @@ module ccl_unit #(
         logic [5:0]       store_label;
         logic [1:0]       store_group;
         logic             store_write;
+        logic             store_held;
         logic [6:0]       queue_count;
         logic [5:0]       queue_head;
         logic [5:0]       queue_tail;
@@ -969,9 +970,12 @@ module ccl_unit #(
             end
         end
 
+        // Hold the picked record while a record read takes the macro
         assign pick_label = lowest_label(store_members);
-        assign pick = (|store_members) && ({1'b0, queue_count} + {7'd0, store_valid} < 8'(QUEUE_SLOTS));
-        assign store_write = store_valid;
+        assign pick = (|store_members) && !store_held
+                   && ({1'b0, queue_count} + {7'd0, store_valid} < 8'(QUEUE_SLOTS));
+        assign store_write = store_valid && !start_read;
+        assign store_held = store_valid && start_read;
 
         // Mark the closed labels and their slots
         // A closed label keeps its record and its label until the record
@@ -1032,9 +1036,10 @@ module ccl_unit #(
 
         // Write the picked record at the queue's tail
         // The pick is registered ahead of the write, so that the record
-        // multiplexer alone lies before the macro. The write goes before a
-        // read, so that the closed labels return one a cycle from the second
-        // cycle after the swap, as fast as the next line's runs can take them.
+        // multiplexer alone lies before the macro. A record read goes before
+        // the write, because the formatter holds the port for a record it has
+        // taken. The write then waits a cycle, so the closed labels return one
+        // a cycle from the second cycle after the swap, bar one cycle a read.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 store_valid <= 1'b0;
@@ -1044,7 +1049,7 @@ module ccl_unit #(
                 queue_head <= '0;
                 queue_tail <= '0;
             end else begin
-                store_valid <= pick;
+                store_valid <= pick || store_held;
                 if (pick) begin
                     store_label <= pick_label;
                     store_group <= store_slot;
@@ -1081,7 +1086,7 @@ module ccl_unit #(
         // stays low until the read is done and the head slot is found again.
         assign record_ready = slot_valid[slot_head] && (slot_records[slot_head] != 7'd0)
                            && !take_busy && !read_done;
-        assign start_read = take_busy && !read_done && !store_write;
+        assign start_read = take_busy && !read_done;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
