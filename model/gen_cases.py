@@ -1372,18 +1372,18 @@ def case_linespacing(max_runs):
 
 # Labels of components that close at once
 
-def case_turnover(max_runs):
-    # Start max_runs one-window components in each line from line 8 to 45,
-    # shifted by half their spacing from line to line, so that each closes
-    # at the next line. The port keeps up with a record for every closing
-    # component, so no run may lack a label.
+def turnover_start(max_runs, last, lines):
+    """Targets and weights of max_runs one-window components a line.
+
+    The components start in every line from line 8 to last, shifted by half
+    their spacing from line to line, so that each closes at the next line.
+    The stimulus returned has the tables and THRESHOLD loaded."""
     spacing = 25
     targets = {}
-    for n in range(8, 46):
+    for n in range(8, last + 1):
         origin = 20 if n % 2 == 0 else 32
         for k in range(max_runs):
             targets[(origin + spacing * k, n)] = 256 * (1 + k % 3)
-    lines = 48
     field = exact_field(targets, lines, 32768)
     check_exact(field, targets, 32768)
     stim = Stim()
@@ -1391,18 +1391,52 @@ def case_turnover(max_runs):
     stim.wait_ready()
     load_linear(stim)
     stim.reg(model.REG_THRESHOLD, [32768])
+    return stim, targets, field
+
+
+def turnover_expect(targets, lines, records_expected):
+    def expect(chip):
+        require(chip.labeler.untracked == 0, "runs went untracked")
+        records = sum(len(packets) for _, packets in chip.record_groups)
+        require(records == records_expected, f"{records} records")
+        free_labels_valid(chip)
+    return combine(expect, check_targets(targets, lines))
+
+
+def case_turnover(max_runs):
+    # Close max_runs components at every line end from line 9 to 46. The
+    # port keeps up with a record for every closing component, so no run
+    # may lack a label.
+    lines = 48
+    stim, targets, field = turnover_start(max_runs, 45, lines)
     for row in field:
         stim.line([weight // 16 for weight in row], gap=16)
     stim.idle(DRAIN)
     stim.readbacks([model.REG_UNTRACKED_RUNS, model.REG_NO_LABEL_RUNS,
                     model.REG_FREE_LABELS])
+    return stim, turnover_expect(targets, lines, 38 * max_runs)
 
-    def expect(chip):
-        require(chip.labeler.untracked == 0, "runs went untracked")
-        records = sum(len(packets) for _, packets in chip.record_groups)
-        require(records == 38 * max_runs, f"{records} records")
-        free_labels_valid(chip)
-    return stim, combine(expect, check_targets(targets, lines))
+
+# Readbacks against the first record of a line
+
+ARBITRATION_BLANKING = 30
+
+
+def case_arbitration(max_runs):
+    # Close max_runs components at every line end from line 9 to 38, and
+    # read LINE_COUNT 1 to 24 words after each line, a different point in
+    # each line, so that over the lines the request meets every phase of
+    # the formatter's choice of the line's first record.
+    lines = 40
+    stim, targets, field = turnover_start(max_runs, 37, lines)
+    for n, row in enumerate(field):
+        before = 1 + (5 * n) % 24
+        stim.line([weight // 16 for weight in row], gap=before)
+        stim.readback(model.REG_LINE_COUNT, gap=ARBITRATION_BLANKING - 1 - before)
+    stim.idle(DRAIN)
+    stim.readbacks([model.REG_UNTRACKED_RUNS, model.REG_NO_LABEL_RUNS,
+                    model.REG_FREE_LABELS])
+    return stim, turnover_expect(targets, lines, 30 * max_runs)
 
 
 CASE_BUILDERS = {
@@ -1431,10 +1465,11 @@ EXTRA_BUILDERS = {
 
 WIDE_BUILDERS = {
     "turnover": case_turnover,
+    "arbitration": case_arbitration,
 }
 
 WIDE_NAMES = ["alternate", "merges", "comb", "relabel", "lineend", "stopclose",
-              "pressure", "linespacing", "turnover"]
+              "pressure", "linespacing", "turnover", "arbitration"]
 
 
 def main():

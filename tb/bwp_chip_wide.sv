@@ -37,4 +37,17 @@ module bwp_chip (
         .scan_out  (scan_out)
     );
 
+    // Check the arbitration order at the pins
+    port_order_check u_port_order (
+        .rst_n     (rst_n),
+        .clk       (clk),
+        .pix_clk   (pix_clk),
+        .pix_lval  (pix_lval),
+        .pix_tag   (pix_tag),
+        .pix_data  (pix_data),
+        .out_clk   (out_clk),
+        .out_valid (out_valid),
+        .out_data  (out_data)
+    );
+
 endmodule
