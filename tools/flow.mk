@@ -208,14 +208,14 @@ memory-reads-test:
 # Chip testbench on single cases
 # Each run compiles the locked chip bench with the RTL and takes one case by
 # its plusargs. The wide runs put tb/bwp_chip_wide.sv, a chip top whose core
-# tracks 32 runs a line, in place of the chip top and take the cases made
-# for that size, and then run the 12-run line spacing case on the chip
-# itself. Every case runs even after a failure, and the target fails if
-# any run did.
+# tracks 32 runs a line and checks the arbitration order at its pins, in
+# place of the chip top and take the cases made for that size, and then run
+# the 12-run line spacing case on the chip itself. Every case runs even
+# after a failure, and the target fails if any run did.
 CASE_BENCH_DIR ?= build/case_bench
 CASE_BENCH_THREADS ?= 2
-WIDE_RTL_FILES := $(filter-out %/bwp_chip.sv,$(RTL_FILES)) tb/bwp_chip_wide.sv
-WIDE_CASES ?= alternate merges comb relabel lineend stopclose pressure linespacing turnover
+WIDE_RTL_FILES := $(filter-out %/bwp_chip.sv,$(RTL_FILES)) tb/bwp_chip_wide.sv tb/port_order_check.sv
+WIDE_CASES ?= alternate merges comb relabel lineend stopclose pressure linespacing turnover arbitration
 
 # Shell steps that run the bench on $files with $plusargs into $log, and
 # count a failed run in $failed
