@@ -42,7 +42,7 @@ each finding. Bench runs are runs of the top-level testbench
      - The 64 labels run out above ``MAX_RUNS`` = 21.
      - Serious
      - At 32, the previous line's 32 labels and 32 new ones fill the store while 32 closing labels wait for their records to be sent.
-     - 3 x ``MAX_RUNS`` must fit in 64 labels. Above 16 (the size at which the flush no longer fits 64 cycles, below 21) a closing record leaves for a record queue at closure and its label frees at once.
+     - 3 x ``MAX_RUNS`` must fit in 64 labels. Above 16 (the size at which the flush no longer fits 64 cycles, below 21) a closing record leaves for a record queue at closure and its label frees as the record enters the queue.
      - Bench ``labels`` (case ``alternate``: phase-shifted one-window runs, ``UNTRACKED_RUNS`` read back as 0, every component reported; case ``pressure``: many components closing line after line while the port keeps up). At 32 runs, ``make wide-cases-test`` (the wide cases ``alternate`` and ``turnover``, finding 1.4-3).
    * - R5
      - Several labels can merge away in one cycle, and only one was queued.
@@ -376,9 +376,30 @@ passes on release 1.4.
      - Wide case ``linespacing`` at 32 runs (``make wide-cases-test``): on 637a5d9, 271 errors (record ``007d000200714050`` where ``01f4000800714050`` is expected); on release 1.4, passes. The same case at 12 runs passes on both.
    * - 1.4-3
      - At ``MAX_RUNS`` = 32 a closed record kept its label until it was sent, so runs found no label while the port kept up (finding R4's rule was not built).
-     - Above 16 runs a closed record moves at closure into a queue of ``MAX_RUNS`` + 8 records in the component memory and its label returns at once.
+     - Above 16 runs a closed record moves at closure into a queue of ``MAX_RUNS`` + 8 records in the component memory and its label returns as the record is written there.
      - Wide cases ``alternate`` and ``turnover`` at 32 runs: on 637a5d9, ``NO_LABEL_RUNS`` 19 and 51 with records missing; on release 1.4, both pass.
    * - 1.4-4
      - The scan stage tied every scan flop's ``SCE`` to the ``scan_en`` pad, so ``scan_en`` high with ``test_mode`` low shifted every flop, and every functional check held ``scan_en`` at 0 as well.
      - The flops' scan enables take the test enable cell (``test_mode`` and ``scan_en``). The functional mode, sign-off's ``[[inserted]]`` entry and the equivalence job hold only ``test_mode``.
      - ``make equiv`` (placed netlist against the RTL, ``test_mode`` held at 0 alone): on the netlist of 637a5d9, NOT-EQUIVALENT with 9,360 points differing; on release 1.4, EQUIVALENT (in ``make check``).
+
+After release 1.4
+-----------------
+
+A fault of the labeler above ``MAX_RUNS`` = 16 was found against the
+interface specification after release 1.4 (Order and arbitration). Its
+mend lies in RTL that the chip's 12 runs do not build, so the synthesized
+chip netlist is byte-identical to release 1.4's and the layout stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 30 25
+
+   * - #
+     - Finding
+     - Fix
+     - Test or run
+   * - 1.4-5
+     - At ``MAX_RUNS`` = 32 a record that the formatter had taken waited up to 34 core cycles for the labeler's read, which came after the queue writes of a line's closed records, and a readback or zone packet that became pending in that time was sent after the record.
+     - A record read goes before the queue write, which waits a cycle. The read now follows the take by three cycles at every size above 16, and a line's closed labels return within about ``MAX_RUNS`` + 5 core cycles of the swap.
+     - Wide case ``arbitration`` with the port order check of the wide top (``make wide-cases-test``): with the labeler of a9fdd7b, 13 arbitration misses (records passed a waiting readback by up to 476.5 ns against a bound of 357.4 ns); at commit e1fdc81, passes. ``alternate`` and ``turnover`` still read ``NO_LABEL_RUNS`` as 0.
