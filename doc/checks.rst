@@ -237,7 +237,8 @@ Status
 ------
 
 On the final layout of run r17 (release 1.4, ``make signoff`` in a clean
-checkout of commit 173b228) all 14 checks passed. Run r16 (commit 53d67cf)
+checkout of commit 173b228) all 14 checks passed, and again in run r18
+(commit e1fdc81, the same final DEF). Run r16 (commit 53d67cf)
 had failed three: ``own-power`` on the pad power, and ``own-reset-tree``
 and ``own-reset-crosstalk`` on one upper net of the core reset tree.
 Release 1.3 (run r15) passed all 14, run r14 had failed

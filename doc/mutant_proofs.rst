@@ -4,7 +4,7 @@ Proofs of the undecided mutants
 Four mutants survive the testbench and are left undecided by the sign-off
 command, whose own proofs run out of their time limit. The numbers are the
 sign-off command's mutant numbers of release 1.3's draw (10, 14, 20 and
-21). Release 1.4's draw (runs r16 and r17) numbers the same changes to the pad and
+21). Release 1.4's draw (runs r16, r17 and r18) numbers the same changes to the pad and
 the memory 11 and 22, keeps 14, and has a survivor that release 1.3's draw
 did not: ``scan_en`` stuck at 1 at pin B of the test enable cell (17 here,
 with the number of release 1.4's draw), where mutant 20 is caught or set

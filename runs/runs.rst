@@ -193,3 +193,13 @@ cells and macros over the core.
      - 0 router; sign-off DRC clean
      - 53.25%
      - 62,998 placed
+   * - :doc:`r18_labeler_read_order`
+     - e1fdc81
+     - ``make signoff`` from a clean checkout (sign-off run clean14): the labeler's read order above 16 runs, with the chip's netlist and final DEF equal to run r17's
+     - +0.265
+     - 0.00
+     - +0.137
+     - 5,834 edges at global route, none over full capacity
+     - 0 router; sign-off DRC clean
+     - 53.25%
+     - 62,998 placed

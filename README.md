@@ -32,8 +32,15 @@ under its 'tool:' row; every other check of the sign-off command passes
 commit beside the locked files, run lock17), and all fourteen of the
 project's own checks pass. Since the verdict is not SIGNOFF PASS, the
 design is not signed off. Release 1.4 has no release note yet (Open
-items). See [tools/README.rst](tools/README.rst) for
-the team tools that run each step.
+items). After release 1.4, commit e1fdc81 mends the labeler above
+`MAX_RUNS` = 16, where a record that the formatter had taken waited for
+the labeler's queue writes while a readback or zone packet waited behind
+it (design review, After release 1.4); the chip is built at 12 runs, so
+its synthesized netlist is byte-identical to run r17's and the layout
+stands. `make backend gds views timing-fill` and then `make signoff` in a
+fresh clone of e1fdc81 (run r18, sign-off run clean14) rebuild the same final DEF and give the same verdict and
+figures as run r17, with 28 passed and all fourteen own checks passing;
+`lock` passes on a clone of commit b86ec9f (run lock18). See [tools/README.rst](tools/README.rst) for the team tools that run each step.
 
 ## Releases
 
@@ -71,7 +78,10 @@ saving measured on a trial of run r14. Release 1.4 changes the formatter
 in commit 26c573a (the zone packet rule) and the labeler above
 `MAX_RUNS` = 16 in commits 8739e4c, 1ef36c0, 48988a9 and 6cffd1e, each for
 a fault that the design review's Release 1.4 findings name with its
-test; the labeler at 12 runs, the chip's size, is unchanged. The routed
+test; the labeler at 12 runs, the chip's size, is unchanged. Commit
+e1fdc81 changes the labeler above 16 runs once more, for finding 1.4-5
+(a record read now goes before the record queue's writes), and leaves the
+chip's netlist byte-identical. The routed
 chip has a 2.92 mm square die (8,526,400 um2, the locked outline), a core
 of 2,227.20 by 2,226.42 um and 53.25% core utilization (cells and macros,
 without filler and decap). An RTL change
@@ -84,6 +94,8 @@ Every figure below is of release 1.4 and comes from run r17: the sign-off
 run clean13 of `make signoff` in a clean checkout of commit 173b228, and
 the project's own checks of the same run, unless its row names another
 run. Release 1.3's figure (run r15) stands in brackets where it moved.
+Run r18 (sign-off run clean14 of commit e1fdc81) prints the same sign-off
+figures from the same final DEF, and its own checks pass.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -94,7 +106,7 @@ run. Release 1.3's figure (run r15) stands in brackets where it moved.
 | Alarm hold | At least 16 cycles after the last thin pair | High from 19 to 34 cycles after each such read in every cycle that the core alarm bench checks; no pulse under 16 cycles in the bench runs | `make alarm-test` and sign-off `bench`, r17, 173b228 |
 | Zone packets | A block whose last line ends after the packet before it gets its packet | Extra case `shortblocks` passes on the chip bench (it failed on release 1.3 with 6 of 15 zone packets missing) | sign-off `bench` extra bench and `make short-blocks-test`, 173b228 |
 | Labeler merge | One cycle | One cycle, by design | |
-| Labeler size | `MAX_RUNS` 12 to 32, line ends 64 core cycles apart | The wide cases at 32 runs pass (`linespacing`, `alternate`, `turnover` failed on release 1.3); at 12 runs the unit is proven equal to release 1.3's | `make wide-cases-test` and `make unit-equiv` in `make check`, 173b228 |
+| Labeler size | `MAX_RUNS` 12 to 32, line ends 64 core cycles apart | The wide cases at 32 runs pass (`linespacing`, `alternate`, `turnover` failed on release 1.3), `arbitration` among them with the wide top's port order check (13 arbitration misses with the labeler of a9fdd7b); at 12 runs the unit is proven equal to release 1.3's | `make wide-cases-test` and `make unit-equiv` in `make check`, b86ec9f |
 | Size | About 31,000 cells | 41,510 synthesized logic cells at `MAX_RUNS` = 12 (42,594 cells as sign-off counts them; 1.3: 40,193 and 41,339); 62,998 placed cells without fill | r17, clean13, 173b228 |
 | Clock gating | At least 90% of flops behind gates | 98.6% of 9,338 (1.3: 98.5% of 8,788) | r17 own checks, 173b228 |
 | Standard-cell power | At most 45.6 mW on the workload at typical (release 1.3), 16% below release 1.2's | 44.790 mW (1.3: 43.127); by unit and kind in `runs/power_r17.rst` | r17, clean13, 173b228 |
@@ -128,7 +140,7 @@ it is 1.25 times the figure above.
 - Mutants: 24 of 30 caught against 26. Four survivors lie in classes that
   the sign-off command sets aside or proves, but its proofs end undecided
   under a 20 s CPU limit, which `patience = 10` does not raise (runs mut4
-  to mut8, r13 to r17, with the same six survivors). The project's own
+  to mut8, r13 to r18, with the same six survivors). The project's own
   proofs (`make mutant-proofs`, `doc/mutant_proofs.rst`) decide all four:
   none changes an output with `test_mode` at 0, and the two scan mutants
   (`scan_en` stuck at 1 at the pad and at the test enable cell) differ
@@ -173,7 +185,7 @@ proofs), OpenROAD and KLayout, and Python 3 with pytest.
 |---|---|
 | `make check` | The landing checks, as CI runs them: model and script unit tests, the cases against their generator, sign-off lock, design, bench, coverage and mutants, the alarm latency bench, the memory read bench, the chip bench on the wide cases, the equivalence of the labeler and the FIFO with their earlier RTL, the flow through placement with its checks, equivalence of the placed netlist with only `test_mode` held and the early sign-off run |
 | `make memory-reads-test` | The memory read bench on every case: each use of a history, column-record or labeler read checked against the last read of its macro, with the checked uses per group |
-| `make wide-cases-test` | The chip bench on every case of `tests/wide_cases/` with the labeler at 32 runs, and on the extra case `linespacing` at 12 |
+| `make wide-cases-test` | The chip bench on every case of `tests/wide_cases/` with the labeler at 32 runs and the port order check at the wide top's pins, and on the extra case `linespacing` at 12 |
 | `make short-blocks-test` | The chip bench on the extra case `shortblocks` alone: zone packets of blocks whose last line starts while the packet ahead is on its way |
 | `make unit-equiv UNIT=ccl_unit UNIT_REF=COMMIT` | Equivalence of one unit's RTL with its RTL at an earlier commit, the inferred clock gates counted as enables |
 | `make equiv-fifo` | Equivalence of the FIFO with its release 1.2 RTL, with the gates written in its RTL counted as enables |
