@@ -102,24 +102,6 @@ module port_order_check (
         report({"port order: ", message});
     endtask
 
-    // Find the bench's idle gap
-    function automatic int idle_point();
-        int last_reset;
-
-        if (bwp_chip_tb.idle_cycles <= 0)
-            return -1;
-        last_reset = -1;
-        for (int i = 0; i < case_words; i++) begin
-            if (bwp_chip_tb.stim[i][26])
-                last_reset = i;
-            else if (i >= case_words / 2 && i >= last_reset + 600 && i > 0
-                     && bwp_chip_tb.stim[i][25] && bwp_chip_tb.stim[i - 1][25:24] == 2'b00
-                     && !bwp_chip_tb.stim[i - 1][26])
-                return i;
-        end
-        return -1;
-    endfunction
-
     // Forget the port's state at a reset
     task automatic clear_port();
         in_reset    = 1'b1;
@@ -140,7 +122,7 @@ module port_order_check (
         following        = 1'b1;
         case_words       = bwp_chip_tb.stim_words;
         word_index       = 0;
-        gap_at           = idle_point();
+        gap_at           = (bwp_chip_tb.idle_cycles > 0) ? bwp_chip_tb.idle_point() : -1;
         release_index    = 0;
         block_ends       = 0;
         zone_next        = 0;
